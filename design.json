@@ -4,6 +4,7 @@
     "rtl/sram_sp.v",
     "rtl/clock_gate.v",
     "rtl/clock_mux.v",
+    "rtl/test_mux.v",
     "rtl/clock_forward.v",
     "rtl/sync2.v",
     "rtl/reset_sync.v",

@@ -22,6 +22,7 @@
     "top": "gsc_tb",
     "files": [
       "rtl/clock_mux.v",
+      "rtl/test_mux.v",
       "rtl/clock_forward.v",
       "rtl/sync2.v",
       "rtl/reset_sync.v",

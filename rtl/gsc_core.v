@@ -488,11 +488,21 @@ module gsc_core #(
         .res_valid(res_valid)
     );
 
-    // Put the scan chain outputs on res_d[3:0] in test mode. The flow
-    // connects the last flop of each chain to scan_chain_out.
-    wire [3:0] scan_chain_out = 4'b0000;
-
+    // Put the scan chain outputs on res_d[3:0] in test mode
+    // The chain ends are constant here, and the flow connects the last flop
+    // of each chain to its mux.
     assign res_d[15:4] = result_d[15:4];
-    assign res_d[3:0] = test_mode ? scan_chain_out : result_d[3:0];
+
+    genvar chain;
+    generate
+        for (chain = 0; chain < 4; chain = chain + 1) begin : g_scan_out
+            test_mux u_test_mux (
+                .functional(result_d[chain]),
+                .test      (1'b0),
+                .select    (test_mode),
+                .out       (res_d[chain])
+            );
+        end
+    endgenerate
 
 endmodule

@@ -46,7 +46,7 @@ name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 [[macro]]
 name = "ecu"
 lef = "$ecu_views/ecu.lef"
-gds = "$ecu_views/ecu.gds"
+gds = "build/ecu/6_final.gds"
 lib = { slow = "$ecu_views/ecu_slow_1p08V_125C.lib", typical = "$ecu_views/ecu_typ_1p20V_25C.lib", fast = "$ecu_views/ecu_fast_1p32V_m40C.lib" }
 
 # Board drive at every input
@@ -113,3 +113,10 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test the reset synchronisers are bypassed and the tester holds rst_n high through shift and capture"
+
+# Scan, inserted by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "the flow replaces every flop by its scan twin after synthesis and stitches four chains by location, from ev_d[3:0] through the tiles' chains to the res_d[3:0] test muxes"

@@ -82,7 +82,7 @@ estimate_parasitics -placement
 # Connect the supplies of the cells added in this stage
 global_connect
 
-# Report the tree one corner at a time, since a shared report mixes them
+# Report the tree one corner at a time, since a combined report mixes them
 file delete $build/reports/cts_clock.rpt
 foreach scene [sta::scenes] {
     tee -file $build/reports/cts_clock.rpt -append -quiet [list report_clock_latency -scenes $scene]

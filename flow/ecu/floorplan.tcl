@@ -138,5 +138,9 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_i
 # Remove the buffers that ABC put in
 remove_buffers
 
+# Replace the flops by scan flops before the grid is built
+source flow/scan.tcl
+scan_swap scan_en
+
 stage_report floorplan
 write_db $build/2_floorplan.odb

@@ -15,6 +15,23 @@ puts "place: after global placement"
 report_worst_slack -max
 report_tns
 
+# Stitch the tile's chain by location, from scan_in and back to scan_out
+# Both pins are on the west edge, so the chain runs east through the lower
+# half of the band and returns through the upper half.
+source flow/scan.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set elements {}
+foreach half [scan_loop [scan_flop_items] [expr {20 * $dbu}]] {
+    foreach inst $half {
+        lappend elements [list $inst SCD Q]
+    }
+}
+set elements [scan_keep_end $elements]
+scan_stitch 0 [$block findNet scan_in] $elements [$block findBTerm scan_out]
+scan_report $build/scan_chains.txt [dict create 0 [dict create in scan_in out scan_out length [llength $elements]]]
+estimate_parasitics -placement
+
 # Give every eight tie loads a tie cell of their own, next to them
 # repair_tie_fanout gives each load its own tie, which costs 5% of the band
 # here, since every flop without a reset ties its reset pin high.

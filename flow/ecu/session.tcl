@@ -27,6 +27,9 @@ if {[info exists ::env(CORNER_LIBS)]} {
 proc read_constraints {} {
     read_sdc $::env(SDC)
     source $::env(RC_TCL)
+
+    # Free scan enable, so that repair sees the shift paths' hold too
+    unset_case_analysis [get_ports scan_en]
 }
 
 # Find the macros by their LEF class

@@ -12,6 +12,10 @@ read_verilog $netlist
 link_design gsc
 set block [ord::get_db_block]
 
+# Replace the flops by scan flops before the grid is built
+source flow/scan.tcl
+scan_swap core_scan_en
+
 # Make the die and the rows on the site and row grid, so that nothing is snapped
 # Round the core inwards on every side: the core ring needs the full margin to the pads, and pdngen drops it without
 # an error where a side is short.
