@@ -44,7 +44,7 @@ ecu_synth_ENV = LEVEL=ecu TOP=$(ecu_TOP) OUT_DIR=$(ECU) RTL_FILES='$(ecu_FILES)'
 ecu_synth_TOOL = yosys -V
 $(eval $(call stage_key,ecu,synth,))
 
-ecu_floorplan_INPUTS = flow/ecu/floorplan.tcl $(ecu_LEFS) $(ecu_SESSION_INPUTS)
+ecu_floorplan_INPUTS = flow/ecu/floorplan.tcl flow/scan.tcl $(ecu_LEFS) $(ecu_SESSION_INPUTS)
 ecu_floorplan_ENV = $(ecu_SESSION) LEFS='$(ecu_LEFS)' TILE_HEIGHT=$(ecu_TILE_HEIGHT) \
     MACRO_HALO=$(ecu_MACRO_HALO)
 ecu_floorplan_TOOL = openroad -version
@@ -55,7 +55,7 @@ ecu_pdn_ENV = $(ecu_SESSION)
 ecu_pdn_TOOL = openroad -version
 $(eval $(call stage_key,ecu,pdn,floorplan))
 
-ecu_place_INPUTS = flow/ecu/place.tcl $(ecu_SESSION_INPUTS)
+ecu_place_INPUTS = flow/ecu/place.tcl flow/scan.tcl $(ecu_SESSION_INPUTS)
 ecu_place_ENV = $(ecu_SESSION) PLACE_DENSITY=$(ecu_PLACE_DENSITY) PLACE_PADDING=$(ecu_PLACE_PADDING)
 ecu_place_TOOL = openroad -version
 $(eval $(call stage_key,ecu,place,pdn))
@@ -72,7 +72,7 @@ ecu_VIEW_LIBS = $(foreach corner,$(ecu_VIEW_CORNERS),$(call cell_lib,$(corner)) 
 ecu_views_INPUTS = flow/ecu/views.tcl $(ecu_SESSION_INPUTS) $(ecu_VIEW_LIBS)
 ecu_views_ENV = $(ecu_SESSION)
 ecu_views_TOOL = openroad -version
-$(eval $(call stage_key,ecu,views,cts))
+$(eval $(call stage_key,ecu,views,finish))
 
 ecu_route_INPUTS = flow/ecu/route.tcl $(ecu_SESSION_INPUTS) $(ecu_FAST_LIBS) $(RCX_RULES)
 ecu_route_ENV = $(ecu_SESSION) FAST_LIBS='$(ecu_FAST_LIBS)' HOLD_MARGIN=$(ecu_HOLD_MARGIN) SETUP_MARGIN=$(ecu_SETUP_MARGIN) \
@@ -118,11 +118,11 @@ $(ECU)/5_cts.odb: $(ECU)/keys/cts.key $(ECU)/4_place.odb
 
 # Write each view in a session of its own, since a session with several
 # corners gives every view the slow corner's clock-to-output.
-$(ECU)/views/ecu.lef: $(ECU)/keys/views.key $(ECU)/5_cts.odb
+$(ECU)/views/ecu.lef: $(ECU)/keys/views.key $(ECU)/6_final.odb
 	env $(ecu_views_ENV) THREADS=$(THREADS) VIEW=lef $(OPENROAD) -log $(ECU)/logs/6_views_lef.log flow/ecu/views.tcl
 
 define ecu_view
-$(ECU)/views/ecu_$($(1)_CELLS).lib: $(ECU)/keys/views.key $(ECU)/5_cts.odb
+$(ECU)/views/ecu_$($(1)_CELLS).lib: $(ECU)/keys/views.key $(ECU)/6_final.odb
 	env $(ecu_views_ENV) THREADS=$(THREADS) VIEW=liberty CORNER=$($(1)_CELLS) \
 	    CORNER_LIBS='$(call cell_lib,$(1)) $(call sram_libs,$(1),$(ecu_MACROS))' \
 	    $(OPENROAD) -log $(ECU)/logs/6_views_$(1).log flow/ecu/views.tcl
@@ -175,6 +175,7 @@ early-ecu: $(ECU)/4_place.odb
 	signoff run signoff/ecu.toml --early $(ECU)/4_place.odb
 
 -include flow/gsc/gsc.mk
+include flow/measure.mk
 
 # Project tests, as CI runs them
 .PHONY: test

@@ -23,3 +23,4 @@ global_connect
 stage_report finish
 write_db $build/6_final.odb
 write_def $build/6_final.def
+write_verilog $build/6_final.v

@@ -1,15 +1,15 @@
 # Tile views
 
 source flow/ecu/session.tcl
-read_db $build/5_cts.odb
+read_db $build/6_final.odb
 file mkdir $build/views
 
-# Time the tile with its tree, from constraints without drivers
+# Time the routed tile, from constraints without drivers
 set ::clock_tree_built 1
 set ::env(SDC_WITHOUT_DRIVERS) 1
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_spef $build/6_route.spef
 
 # Write the abstract, or the timing model of this session's one corner
 if {$::env(VIEW) eq "lef"} {
