@@ -15,89 +15,132 @@ named.
 Pins
 ----
 
+Pins are numbered counter-clockwise from pin 1 at the north end of the west
+side, so ``clk`` is pin 21 at the south-west corner. Inputs use the kit's
+``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
+
 .. list-table::
    :header-rows: 1
 
    * - Pin
      - Direction
+     - Number
      - Clock
      - Function
    * - ``clk``
      - in
+     - 21
      - 
      - Core clock, 100 MHz. In scan shift it carries the 25 MHz shift clock.
    * - ``rst_n``
      - in
+     - 24
      - async
      - Chip reset, asserted low. Asserts at once and releases through a
        two-flop synchroniser in each clock domain.
    * - ``test_mode``
      - in
+     - 25
      - static
      - 0 for normal operation. 1 selects scan.
    * - ``scan_en``
      - in
+     - 26
      - ``clk``
      - Scan shift enable. Must be 0 when ``test_mode`` is 0.
    * - ``drop_sync``
      - in
+     - 30
      - async
      - One rising edge per drop at the break-off point, high for at least
        30 ns.
    * - ``stream_rdy``
      - in
+     - 31
      - async
      - Level from the fluidics controller. No drop is charged while it is low.
    * - ``fault``
      - out
+     - 34
      - ``clk``
      - Sticky error flag (see `Errors and the fault pin`_).
    * - ``ev_clk``
      - in
+     - 10
      - 
      - Forwarded digitizer clock, 100 MHz, asynchronous to ``clk``.
    * - ``ev_d[15:0]``
      - in
+     - 1-8, 13-20
      - ``ev_clk``
      - Input word. In scan, ``ev_d[3:0]`` are the four scan inputs.
    * - ``ev_valid``
      - in
+     - 12
      - ``ev_clk``
      - Qualifies ``ev_d`` in each cycle.
    * - ``ev_frame``
      - in
+     - 9
      - ``ev_clk``
      - High through a packet.
    * - ``res_clk``
      - out
+     - 69
      - 
      - Forwarded result clock. The board samples the result bus on its
        rising edge.
    * - ``res_d[15:0]``
      - out
+     - 61-68, 73-80
      - ``res_clk``
      - Result word. In scan, ``res_d[3:0]`` are the four scan outputs.
    * - ``res_valid``
      - out
+     - 72
      - ``res_clk``
      - Qualifies ``res_d``.
    * - ``chg_clk``
      - out
+     - 55
      - 
      - Forwarded charge clock. The amplifier samples the charge outputs on
        its rising edge.
    * - ``chg_code[7:0]``
      - out
+     - 51-54, 57-60
      - ``chg_clk``
      - Charge amplitude code of the current drop.
    * - ``chg_dir[1:0]``
      - out
+     - 49-50
      - ``chg_clk``
      - Deflection direction of the current drop.
    * - ``chg_strobe``
      - out
+     - 56
      - ``chg_clk``
      - One-cycle pulse that marks a new charge code.
+   * - ``VDD``
+     - supply
+     - 11, 23, 32, 37, 39, 42, 44, 46
+     - 
+     - Core supply, 1.2 V.
+   * - ``VSS``
+     - supply
+     - 22, 29, 33, 38, 40, 41, 43, 45
+     - 
+     - Core ground.
+   * - ``IOVDD``
+     - supply
+     - 28, 36, 48, 70
+     - 
+     - Pad ring supply, 3.3 V.
+   * - ``IOVSS``
+     - supply
+     - 27, 35, 47, 71
+     - 
+     - Pad ring ground.
 
 Input timing is 1.0 ns to 5.0 ns after the rising edge of ``ev_clk`` at its
 pin. The result and charge outputs give the board 3.5 ns of setup and 1.0 ns
