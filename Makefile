@@ -176,6 +176,7 @@ early-ecu: $(ECU)/4_place.odb
 
 -include flow/gsc/gsc.mk
 include flow/measure.mk
+include flow/scan_flush.mk
 
 # Project tests, as CI runs them
 .PHONY: test
