@@ -43,10 +43,13 @@ set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4.0 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 
-# Every output leaves a register at the tile edge, the read-back bus and its
-# flags through one mux or gate, and must leave within 2.5 ns. That gives
-# the chip 7.2 ns for the wire to the fold and configuration registers. The
-# receiving registers are clocked with the tile's mean, so the outputs must
-# hold until the clock edge.
+# Every output leaves a register at the tile edge and must leave within
+# 2.5 ns, which gives the chip 7.2 ns for the wire to the fold. The read-back
+# bus and its flags pass one gate after the register, shared by all sixteen
+# bits, and get 4.0 ns, which still leaves the chip's configuration registers
+# 5.7 ns for the OR of six tiles and the spine. The receiving registers are
+# clocked with the tile's mean, so the outputs must hold until the clock edge.
+set read_back [get_ports {cfg_rdata[*] cfg_rvalid cfg_busy}]
 set_output_delay {*}$outside -max [expr {$period - 2.5}] [all_outputs]
+set_output_delay {*}$outside -max [expr {$period - 4.0}] $read_back
 set_output_delay {*}$outside -min 0.0 [all_outputs]

@@ -37,5 +37,7 @@ set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4.0 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
+set read_back [get_ports {cfg_rdata[*] cfg_rvalid cfg_busy}]
 set_output_delay {*}$outside -max [expr {$period - 2.5}] [all_outputs]
+set_output_delay {*}$outside -max [expr {$period - 4.0}] $read_back
 set_output_delay {*}$outside -min 0.0 [all_outputs]

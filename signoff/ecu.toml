@@ -16,7 +16,8 @@ name = "shift"
 sdc = ["constraints/ecu_shift.sdc"]
 
 # Port budgets, given by the chip: inputs from spine registers arrive by
-# 4.0 ns, outputs leave within 2.5 ns of the mean clock at the registers.
+# 4.0 ns, and outputs leave within 4.0 ns of the mean clock at the registers,
+# the registered crossing results within 2.5 ns.
 [[timing.port]]
 name = ["clk"]
 driver = "sg13g2_buf_8"
@@ -24,9 +25,15 @@ driver = "sg13g2_buf_8"
 [[timing.port]]
 name = ["*"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 7.5]
+output_ns = [0.0, 6.0]
 driver = "sg13g2_buf_4"
 load_ff = 30
+
+# Registered outputs leave within 2.5 ns, the read-back bus within 4.0 ns
+[[timing.port]]
+name = ["x_*"]
+modes = ["func"]
+output_ns = [0.0, 7.5]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
