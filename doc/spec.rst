@@ -344,8 +344,12 @@ that.
 
 Each forwarded clock leaves through the same pad type as its data, inverted
 and delayed in the core so that its rising edge falls near the middle of the
-data eye at both corners. A plain inverted clock leaves about 0.3 ns of setup
-margin at the slow corner, so the delay moves the edge later.
+data eye at both corners. A plain inverted clock leaves the result outputs
+0.22 ns of setup and the charge outputs -0.17 ns at the slow corner, against
+about 2.8 ns of hold, so the delay moves the edge later by two
+``sg13g2_dlygate4sd3_1`` cells in each forwarded clock. With the chip's clock
+tree that gives at least 1.09 ns of setup and 1.37 ns of hold at both corners
+(placement estimate, chip run 7).
 
 ``rst_n`` asserts asynchronously and is released through a two-flop
 synchroniser in each domain. A write to ``INPUT_RESET`` resets the input

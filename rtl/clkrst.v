@@ -1,8 +1,8 @@
 // Clocks and resets
 
 module clkrst #(
-    parameter RES_DELAY_CELLS = 0,
-    parameter CHG_DELAY_CELLS = 0
+    parameter RES_DELAY_CELLS = 2,
+    parameter CHG_DELAY_CELLS = 2
 ) (
     input  wire clk,
     input  wire rst_n,
