@@ -588,12 +588,15 @@ module gsc_tb;
                            res_valid, res_d, chg_strobe, chg_dir, chg_code, fault));
     endfunction
 
-    // Pull rst_n low just after time 0, so that an asynchronous reset sees
-    // a falling edge whatever state the flops start in
+    // Pull rst_n low just after time 0, and check the outputs after the first clock edge
+    // From a random start a reset derived inside the chip can already be low,
+    // so its flops see no falling edge in simulation and reset only at the next
+    // clock edge. The run resets checks assertion mid-traffic from a known state.
     initial begin
         #0.1;
         rst_n = 1'b0;
-        #0.9;
+        @(posedge clk);
+        #1.0;
         expect_reset_outputs();
     end
 
