@@ -22,7 +22,7 @@ gsc_synth_ENV = LEVEL=gsc TOP=$(gsc_TOP) OUT_DIR=$(GSC) RTL_FILES='$(gsc_SYNTH_F
 gsc_synth_TOOL = yosys -V
 $(eval $(call stage_key,gsc,synth,))
 
-gsc_floorplan_INPUTS = flow/gsc/floorplan.tcl $(gsc_SESSION_INPUTS)
+gsc_floorplan_INPUTS = flow/gsc/floorplan.tcl flow/scan.tcl $(gsc_SESSION_INPUTS)
 gsc_floorplan_ENV = $(gsc_SESSION)
 gsc_floorplan_TOOL = openroad -version
 $(eval $(call stage_key,gsc,floorplan,synth))
@@ -37,18 +37,36 @@ gsc_pdn_ENV = $(gsc_SESSION)
 gsc_pdn_TOOL = openroad -version
 $(eval $(call stage_key,gsc,pdn,macros))
 
-gsc_place_INPUTS = flow/gsc/place.tcl $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc
+gsc_place_INPUTS = flow/gsc/place.tcl flow/scan.tcl $(ECU)/scan_chains.txt $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc
 gsc_place_ENV = $(gsc_SESSION)
 gsc_place_TOOL = openroad -version
 $(eval $(call stage_key,gsc,place,pdn))
 
-.PHONY: synth-gsc floorplan-gsc macros-gsc pdn-gsc place-gsc check-gsc check-gsc-bad early-gsc clean-gsc
+gsc_cts_INPUTS = flow/gsc/cts.tcl $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc
+gsc_cts_ENV = $(gsc_SESSION)
+gsc_cts_TOOL = openroad -version
+$(eval $(call stage_key,gsc,cts,place))
+
+gsc_route_INPUTS = flow/gsc/route.tcl $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc
+gsc_route_ENV = $(gsc_SESSION)
+gsc_route_TOOL = openroad -version
+$(eval $(call stage_key,gsc,route,cts))
+
+gsc_finish_INPUTS = flow/gsc/finish.tcl $(gsc_SESSION_INPUTS)
+gsc_finish_ENV = $(gsc_SESSION)
+gsc_finish_TOOL = openroad -version
+$(eval $(call stage_key,gsc,finish,route))
+
+.PHONY: synth-gsc floorplan-gsc macros-gsc pdn-gsc place-gsc cts-gsc route-gsc finish-gsc check-gsc check-gsc-bad early-gsc clean-gsc
 
 synth-gsc: $(GSC)/synth.v
 floorplan-gsc: $(GSC)/2_floorplan.odb
 macros-gsc: $(GSC)/3_macros.odb
 pdn-gsc: $(GSC)/4_pdn.odb
 place-gsc: $(GSC)/5_place.odb
+cts-gsc: $(GSC)/6_cts.odb
+route-gsc: $(GSC)/7_route.odb
+finish-gsc: $(GSC)/final.odb
 
 $(GSC)/synth.v: $(GSC)/keys/synth.key
 	@test -n "$(gsc_FILES)" || { echo "synth-gsc: no RTL files (design.json is missing or has no files)"; exit 1; }
@@ -67,6 +85,15 @@ $(GSC)/4_pdn.odb: $(GSC)/keys/pdn.key $(GSC)/3_macros.odb
 
 $(GSC)/5_place.odb: $(GSC)/keys/place.key $(GSC)/4_pdn.odb
 	env $(gsc_place_ENV) $(OPENROAD) -log $(GSC)/logs/5_place.log flow/gsc/place.tcl
+
+$(GSC)/6_cts.odb: $(GSC)/keys/cts.key $(GSC)/5_place.odb
+	env $(gsc_cts_ENV) THREADS=$(THREADS) $(OPENROAD) -log $(GSC)/logs/6_cts.log flow/gsc/cts.tcl
+
+$(GSC)/7_route.odb: $(GSC)/keys/route.key $(GSC)/6_cts.odb
+	env $(gsc_route_ENV) THREADS=$(THREADS) $(OPENROAD) -log $(GSC)/logs/7_route.log flow/gsc/route.tcl
+
+$(GSC)/final.odb: $(GSC)/keys/finish.key $(GSC)/7_route.odb
+	env $(gsc_finish_ENV) THREADS=$(THREADS) $(OPENROAD) -log $(GSC)/logs/8_finish.log flow/gsc/finish.tcl
 
 # Floorplan and scan targets of both levels
 gsc_CHECK_ENV = $(gsc_SESSION) CHECK_GSC_DB=$(GSC)/5_place.odb CHECK_ECU_DB=$(ECU)/4_place.odb

@@ -12,6 +12,9 @@ set core [$block getCoreArea]
 # Read the constraints and the wire model
 read_sdc $func_sdc
 source $platform/setRC.tcl
+
+# Free scan enable, so that repair sees the shift paths' hold too
+unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Keep pads, latches and test cells out of repair
@@ -20,12 +23,6 @@ set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_l
 # Guide units to their pins and neighbours
 # The placer's inclusive regions diverge here (GPL-0304), so the guides are soft: after the initial placement each
 # guided unit's cells are moved into their box, and the main placement starts from there and may pull them out.
-proc instance_of {master} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master} { return $inst }
-    }
-    error "place: no instance of $master"
-}
 set seg_box [[instance_of RM_IHPSG13_1P_1024x64_c2_bm_bist] getBBox]
 set cmat_box [[instance_of RM_IHPSG13_1P_64x64_c2_bm_bist] getBBox]
 set ring_box [[instance_of RM_IHPSG13_1P_1024x16_c2_bm_bist] getBBox]
@@ -84,6 +81,54 @@ foreach guide [dict keys $guides] {
 # Place globally, weighing timing and routability
 global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven \
     -pad_left 1 -pad_right 1
+
+# Stitch four chains by location, each from its ev_d pin to its res_d mux
+# Each band of the core, south to north, takes one chain, with its share of
+# the tiles in the east column. The chain runs east through the lower half
+# of its band, through its tiles, and back west through the upper half.
+source flow/scan.tcl
+set tile_length [scan_tile_length $ecu_scan_report]
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ecu"} {
+        lappend tiles [list $inst {*}[$inst getLocation]]
+    }
+}
+set tiles [lsort -integer -index 2 $tiles]
+set flops [lsort -integer -index 2 [scan_flop_items]]
+set total [expr {[llength $flops] + [llength $tiles] * $tile_length}]
+set first_flop 0
+set first_tile 0
+set chains [dict create]
+foreach chain {0 1 2 3} tile_count $scan_tiles_per_chain {
+    set chain_tiles [lrange $tiles $first_tile [expr {$first_tile + $tile_count - 1}]]
+    incr first_tile $tile_count
+    set flop_count [expr {$chain == 3 ? [llength $flops] - $first_flop : \
+        round(double($total) / 4 - $tile_count * $tile_length)}]
+    set band [lrange $flops $first_flop [expr {$first_flop + $flop_count - 1}]]
+    incr first_flop $flop_count
+    lassign [scan_loop $band [expr {round($scan_column_width * $dbu)}]] lower upper
+    set elements {}
+    foreach inst $lower {
+        lappend elements [list $inst SCD Q]
+    }
+    foreach tile $chain_tiles {
+        lappend elements [list [lindex $tile 0] scan_in scan_out]
+    }
+    foreach inst $upper {
+        lappend elements [list $inst SCD Q]
+    }
+    set elements [scan_keep_end $elements]
+    set source [[[$block findInst u_pad_ev_d$chain] findITerm p2c] getNet]
+    set sink [[$block findInst "u_core.g_scan_out\\\[$chain\\\].u_test_mux.u_mux"] findITerm A1]
+    scan_stitch $chain $source $elements $sink
+    dict set chains $chain [dict create in "ev_d\[$chain\]" out "res_d\[$chain\]" \
+        length [expr {[llength $band] + $tile_count * $tile_length}]]
+}
+if {$first_tile != [llength $tiles]} {
+    error "place: the chains take $first_tile of [llength $tiles] tiles"
+}
+scan_report $build_dir/scan_chains.txt $chains
 
 # Give every tie load a tie cell of its own, nearby
 # Synthesis leaves one tie-high cell for the whole chip (the flops without a reset tie RESET_B high), and that one net

@@ -12,6 +12,7 @@ set netlist [setting_from_env GSC_NETLIST $build_dir/synth.v]
 set ecu_views [setting_from_env ECU_VIEWS build/ecu/views]
 set ecu_lef $ecu_views/ecu.lef
 set ecu_synth_report [setting_from_env ECU_SYNTH_REPORT build/ecu/synth.rpt]
+set ecu_scan_report [setting_from_env ECU_SCAN_REPORT build/ecu/scan_chains.txt]
 set io_corners {slow_1p08V_125C slow_1p08V_3p0V_125C typ_1p20V_25C typ_1p2V_3p3V_25C fast_1p32V_m40C fast_1p32V_3p6V_m40C}
 set sram_masters {
     RM_IHPSG13_1P_1024x64_c2_bm_bist
@@ -36,6 +37,14 @@ proc corner_libs {corner} {
     foreach master $sram_masters { lappend libs $sram_views/lib/${master}_$sram_corner.lib }
     lappend libs $ecu_views/ecu_$corner.lib
     return $libs
+}
+
+# Find the one instance of a master
+proc instance_of {master} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { return $inst }
+    }
+    error "no instance of $master"
 }
 
 # Die and core
@@ -104,6 +113,12 @@ set pdn_metal5_pitch 18.9
 set pdn_top_width 2.2
 set pdn_top_pitch 75.6
 
+# Scan chains, south to north
+# Two chains take two tiles and two take one, so that the chip's flops fill
+# them to within a few flops of each other.
+set scan_tiles_per_chain {2 1 1 2}
+set scan_column_width 50.0
+
 # Placement and the congestion look
 set place_density 0.60
 set max_displacement {1000 500}
@@ -113,4 +128,26 @@ set min_routing_layer Metal2
 set max_routing_layer Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set congestion_fanout_limit 100
+
+# Clock tree
+# The kit's fanout limit of 8 binds the leaves. The trunk from the clock pad to the spine's centre has a
+# strong buffer every 250 um.
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 250.0
+set tile_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_cluster_size 8
+set cts_cluster_diameter 100
+set cts_buffer_distance 200
+set tree_displacement {300 150}
+set hold_margin 0.03
+
+# Routing
+# Setup is repaired with a margin on the global routes, since the extracted routes time slower.
+set diode_cell sg13g2_antennanp
+set route_setup_margin 0.1
+set rcx_rules $platform/rcx_patterns.rules
+
+# Finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set func_sdc constraints/gsc_func.sdc

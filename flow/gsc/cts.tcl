@@ -1,0 +1,295 @@
+# Chip clock tree
+
+source [expr {[info exists ::env(GSC_SETTINGS)] ? $::env(GSC_SETTINGS) : "flow/gsc/settings.tcl"}]
+set started [clock seconds]
+set_thread_count [setting_from_env THREADS 4]
+read_db $build_dir/5_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Read both corners, the constraints and the wire model
+define_corners slow fast
+foreach lib [corner_libs slow_1p08V_125C] { read_liberty -corner slow $lib }
+foreach lib [corner_libs fast_1p32V_m40C] { read_liberty -corner fast $lib }
+read_sdc $func_sdc
+source $platform/setRC.tcl
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
+estimate_parasitics -placement
+
+# Take the SRAMs' and tiles' clock pins off the net
+# The tree builder puts both on one macro tree, which clocks the SRAMs early and the tiles late. The SRAMs
+# are hung on the register tree once it is built, and the tiles get branches of their own from the trunk.
+set sram_clocks {}
+set tile_clocks {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $sram_masters} {
+        set pin [$inst findITerm A_CLK]
+        lappend sram_clocks $pin
+    } elseif {$master eq "ecu"} {
+        set pin [$inst findITerm clk]
+        lappend tile_clocks $pin
+    } else {
+        continue
+    }
+    $pin disconnect
+}
+puts "cts: [llength $sram_clocks] SRAM and [llength $tile_clocks] tile clock pins taken off the tree"
+
+# Find the spine's centre, between the west column and the tiles
+set tile_x [$core xMax]
+set column_top [$core yMin]
+set west_x [$core xMin]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "ecu"} {
+        set tile_x [expr {min($tile_x, [[$inst getBBox] xMin])}]
+        set column_top [expr {max($column_top, [[$inst getBBox] yMax])}]
+    } elseif {[$master getName] in $sram_masters} {
+        set west_x [expr {max($west_x, [[$inst getBBox] xMax])}]
+    }
+}
+set spine_x [expr {($west_x + $tile_x) / 2}]
+set spine_y [expr {([$core yMin] + $column_top) / 2}]
+puts [format "cts: spine centre at %.1f %.1f um" [expr {double($spine_x) / $dbu}] [expr {double($spine_y) / $dbu}]]
+
+# Lay the trunk from the clock pad to the spine's centre
+# The trunk runs north through the west gutter to the logic band, east through the band and along the spine.
+# Its buffers stand every trunk_spacing um, and the last one drives the tree.
+set pad_pin [[$block findInst u_pad_clk] findITerm p2c]
+set pad_net [$pad_pin getNet]
+lassign [$pad_pin getAvgXY] found pad_x pad_y
+set seg_box [[instance_of RM_IHPSG13_1P_1024x64_c2_bm_bist] getBBox]
+set band_y [expr {[$seg_box yMax] + round(($sram_halo + 20.0) * $dbu)}]
+set gutter_x [expr {[$core xMin] + round(10.0 * $dbu)}]
+set corners [list [list $pad_x [$core yMin]] [list $gutter_x [$core yMin]] [list $gutter_x $band_y] \
+    [list $spine_x $band_y] [list $spine_x $spine_y]]
+set step [expr {round($trunk_spacing * $dbu)}]
+set points {}
+set carry 0
+for {set i 1} {$i < [llength $corners]} {incr i} {
+    lassign [lindex $corners [expr {$i - 1}]] x1 y1
+    lassign [lindex $corners $i] x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    for {set at [expr {$step - $carry}]} {$at <= $length} {incr at $step} {
+        lappend points [list [expr {$x1 + ($x2 - $x1) * $at / max($length, 1)}] [expr {$y1 + ($y2 - $y1) * $at / max($length, 1)}]]
+    }
+    set carry [expr {$length - ($at - $step)}]
+}
+lappend points [list $spine_x $spine_y]
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+set loads {}
+foreach iterm [$pad_net getITerms] {
+    if {$iterm ne $pad_pin} { lappend loads $iterm }
+}
+set net $pad_net
+set index 0
+foreach point $points {
+    set buffer [odb::dbInst_create $block $trunk_master clock_trunk_[incr index]]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_trunk_${index}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+}
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+}
+set trunk_net [$net getName]
+puts "cts: trunk of $index $trunk_buffer from u_pad_clk, [llength $loads] loads moved to $trunk_net"
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $max_displacement
+foreach inst [$block getInsts] {
+    if {[string match clock_trunk_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+estimate_parasitics -placement
+
+# Build the tree below the trunk, with leaves no larger than the fanout limit
+clock_tree_synthesis -root_buf $trunk_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+    -balance_levels -dont_use_dummy_load
+
+# Move each tree buffer to the centre of its loads, from the leaves up
+# The builder's branch points often land on the tiles or SRAMs, and legalizing
+# them packed whole tree levels into free rows of the spine, with loads up to
+# 2 mm away and 1 ns of skew among the free-running flops. Moved to their loads'
+# centres before legalizing, the buffers keep that spread to about 0.35 ns.
+proc tree_depth {inst} {
+    set depth 0
+    while {1} {
+        set driver ""
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} { return $depth }
+        incr depth
+        set inst $driver
+    }
+}
+set tree {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} { lappend tree [list $inst [tree_depth $inst]] }
+}
+foreach item [lsort -integer -index 1 -decreasing $tree] {
+    set inst [lindex $item 0]
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr loads
+    }
+    if {$loads == 0} continue
+    $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+}
+puts "cts: [llength $tree] tree buffers moved to their loads' centres"
+detailed_placement -max_displacement $tree_displacement
+
+# Hang each SRAM on the register tree
+# The nearest tree buffer with room below the fanout limit feeds a copy of the buffers beneath it down to
+# a leaf, placed at the SRAM's clock pin, so that the SRAM is clocked with the flops around it.
+set nodes {}
+foreach inst [$block getInsts] {
+    if {![string match "clkbuf_*_${trunk_net}_regs" [$inst getName]]} continue
+    if {[llength [[[$inst findITerm X] getNet] getITerms]] - 1 < $cts_cluster_size} { lappend nodes $inst }
+}
+foreach pin $sram_clocks {
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach node $nodes {
+        lassign [[$node findITerm X] getAvgXY] found node_x node_y
+        set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $node
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "cts: no register tree buffer with room for [[$pin getInst] getName]" }
+    set nodes [lsearch -all -inline -not -exact $nodes $best]
+
+    # Follow the tree from the chosen buffer down to a leaf
+    set below {}
+    set inst $best
+    while {1} {
+        set next ""
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[string match clkbuf_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+                set next [$iterm getInst]
+                break
+            }
+        }
+        if {$next eq ""} break
+        lappend below [$next getMaster]
+        set inst $next
+    }
+
+    # Copy that chain of buffers beside the SRAM
+    set sram [[$pin getInst] getName]
+    set name clock_sram_[regsub -all {\W+} $sram _]
+    set box [[$pin getInst] getBBox]
+    set offset [expr {round($sram_halo / 2 * $dbu)}]
+    set place_y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
+    set net [[$best findITerm X] getNet]
+    set stage 0
+    foreach master $below {
+        set buffer [odb::dbInst_create $block $master ${name}_[incr stage]]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_${stage}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        $buffer setLocation $x $place_y
+        $buffer setPlacementStatus PLACED
+    }
+    $pin connect $net
+    puts [format "cts: %s hung on %s, %.0f um away, through %d buffers" $sram [$best getName] \
+        [expr {double($best_distance) / $dbu}] [llength $below]]
+}
+
+# Give each tile a branch of its own from the trunk
+# One strong buffer at the trunk's end drives a buffer beside each tile's clock pin. The tiles' pins then see
+# the trunk's arrival plus two buffers and the spine wire, earlier than the chip's flops by about the tiles'
+# own insertion delay.
+set tile_root [odb::dbInst_create $block $trunk_master clock_tiles]
+[$tile_root findITerm A] connect [$block findNet $trunk_net]
+set tile_net [odb::dbNet_create $block clock_tiles_net]
+$tile_net setSigType CLOCK
+[$tile_root findITerm X] connect $tile_net
+$tile_root setLocation $spine_x $spine_y
+$tile_root setPlacementStatus PLACED
+set tile_master [[ord::get_db] findMaster $tile_buffer]
+foreach pin $tile_clocks {
+    set tile [[$pin getInst] getName]
+    set name clock_tile_[regsub -all {\W+} $tile _]
+    set buffer [odb::dbInst_create $block $tile_master $name]
+    [$buffer findITerm A] connect $tile_net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation [expr {$x - round(10.0 * $dbu)}] $y
+    $buffer setPlacementStatus PLACED
+}
+puts "cts: [llength $tile_clocks] tiles clocked from clock_tiles at the trunk's end"
+
+# Legalize the tree
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+write_db $build_dir/6_cts_tree.odb
+
+# Time with the tree
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+puts "cts: after the tree"
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup, then hold at both corners
+# The forwarded outputs are left out of repair: with two corners loaded, their clock's latency mixes the
+# corners' pad delays, so they read several ns wrong both ways. They are timed one corner at a time.
+set forwarded_outputs [get_ports {res_d[*] res_valid chg_code[*] chg_dir[*] chg_strobe}]
+set_false_path -to $forwarded_outputs
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -to $forwarded_outputs
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+estimate_parasitics -placement
+global_connect
+
+# Report the tree and the timing, one corner at a time
+file delete $build_dir/cts_clock.rpt
+foreach corner {slow fast} {
+    tee -file $build_dir/cts_clock.rpt -append -quiet [list report_clock_latency -scenes $corner]
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $build_dir/cts_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $build_dir/cts_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/cts_timing.rpt
+set report [open $build_dir/cts.rpt w]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $report [format "%s: setup WNS %s ns, TNS %s ns, hold WNS %s ns" $corner \
+        [sta::format_time [sta::worst_slack_scene $scene max] 3] \
+        [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 3] \
+        [sta::format_time [sta::worst_slack_scene $scene min] 3]]
+}
+puts $report "run time [expr {[clock seconds] - $started}] s"
+close $report
+puts [exec cat $build_dir/cts.rpt]
+
+write_db $build_dir/6_cts.odb

@@ -1,0 +1,114 @@
+# Chip routing
+
+source [expr {[info exists ::env(GSC_SETTINGS)] ? $::env(GSC_SETTINGS) : "flow/gsc/settings.tcl"}]
+set started [clock seconds]
+set_thread_count [setting_from_env THREADS 4]
+read_db $build_dir/6_cts.odb
+set block [ord::get_db_block]
+
+# Read both corners and the constraints with the tree
+define_corners slow fast
+foreach lib [corner_libs slow_1p08V_125C] { read_liberty -corner slow $lib }
+foreach lib [corner_libs fast_1p32V_m40C] { read_liberty -corner fast $lib }
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform/setRC.tcl
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
+estimate_parasitics -placement
+
+# Put a diode beside every gate that a tile drives
+# The tile's abstract has no antenna values, so a long chip wire from a tile output can charge the gates it
+# reaches while check_antennas passes. The tile protects its own inputs.
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set diodes 0
+foreach tile [$block getInsts] {
+    if {[[$tile getMaster] getName] ne "ecu"} continue
+    foreach iterm [$tile getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {[$load getInst] eq $tile || ![$load isInputSignal]} continue
+            set diode [odb::dbInst_create $block $diode_master antenna_tile_load_[incr diodes]]
+            [$diode findITerm A] connect $net
+            $diode setLocation {*}[[$load getInst] getLocation]
+            $diode setPlacementStatus PLACED
+        }
+    }
+}
+puts "route: $diodes diodes beside the gates that the tiles drive"
+global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+
+# Route globally
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "route: after global routing"
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair again on the global routes, with the forwarded outputs left out as at the tree
+set forwarded_outputs [get_ports {res_d[*] res_valid chg_code[*] chg_dir[*] chg_strobe}]
+set_false_path -to $forwarded_outputs
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -to $forwarded_outputs
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+global_connect
+write_db $build_dir/7_global_route.odb
+
+# Repair antennas on the global routes
+repair_antennas $diode_cell -iterations 3
+check_placement -verbose
+global_connect
+
+# Route in detail
+set route_args [list -output_drc $build_dir/route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Repair antennas that the detailed routes break
+for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+    repair_antennas $diode_cell
+    global_connect
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $build_dir/route_antennas.rpt
+
+# Write the database before extraction, which drops the router's patches
+set markers [drt::detailed_route_num_drvs]
+write_db $build_dir/7_route.odb
+
+# Time on extracted parasitics, read into each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/7_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/7_route.spef
+}
+
+# Report timing, markers and wire
+set report [open $build_dir/route.rpt w]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $report [format "%s: setup WNS %s ns, TNS %s ns, hold WNS %s ns" $corner \
+        [sta::format_time [sta::worst_slack_scene $scene max] 3] \
+        [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 3] \
+        [sta::format_time [sta::worst_slack_scene $scene min] 3]]
+}
+puts $report "router markers after detailed routing: $markers"
+puts $report "run time [expr {[clock seconds] - $started}] s"
+close $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $build_dir/route_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $build_dir/route_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/route_timing.rpt
+puts [exec cat $build_dir/route.rpt]
