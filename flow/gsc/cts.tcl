@@ -3,6 +3,7 @@
 source [expr {[info exists ::env(GSC_SETTINGS)] ? $::env(GSC_SETTINGS) : "flow/gsc/settings.tcl"}]
 set started [clock seconds]
 set_thread_count [setting_from_env THREADS 4]
+source flow/repair.tcl
 read_db $build_dir/5_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -265,6 +266,8 @@ report_worst_slack -min
 set forwarded_outputs [get_ports {res_d[*] res_valid chg_code[*] chg_dir[*] chg_strobe}]
 set_false_path -to $forwarded_outputs
 repair_timing -setup -setup_margin $setup_margin
+remove_rebuffer_chains 3
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 unset_path_exceptions -to $forwarded_outputs
 detailed_placement -max_displacement $max_displacement

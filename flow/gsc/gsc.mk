@@ -37,17 +37,17 @@ gsc_pdn_ENV = $(gsc_SESSION)
 gsc_pdn_TOOL = openroad -version
 $(eval $(call stage_key,gsc,pdn,macros))
 
-gsc_place_INPUTS = flow/gsc/place.tcl flow/scan.tcl $(ECU)/scan_chains.txt $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc
+gsc_place_INPUTS = flow/gsc/place.tcl flow/repair.tcl flow/scan.tcl $(ECU)/scan_chains.txt $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc
 gsc_place_ENV = $(gsc_SESSION)
 gsc_place_TOOL = openroad -version
 $(eval $(call stage_key,gsc,place,pdn))
 
-gsc_cts_INPUTS = flow/gsc/cts.tcl $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc
+gsc_cts_INPUTS = flow/gsc/cts.tcl flow/repair.tcl $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc
 gsc_cts_ENV = $(gsc_SESSION)
 gsc_cts_TOOL = openroad -version
 $(eval $(call stage_key,gsc,cts,place))
 
-gsc_route_INPUTS = flow/gsc/route.tcl $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc
+gsc_route_INPUTS = flow/gsc/route.tcl flow/repair.tcl $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc
 gsc_route_ENV = $(gsc_SESSION)
 gsc_route_TOOL = openroad -version
 $(eval $(call stage_key,gsc,route,cts))

@@ -1,6 +1,7 @@
 # Chip placement
 
 source [expr {[info exists ::env(GSC_SETTINGS)] ? $::env(GSC_SETTINGS) : "flow/gsc/settings.tcl"}]
+source flow/repair.tcl
 set started [clock seconds]
 set_thread_count 4
 read_db $build_dir/4_pdn.odb
@@ -167,6 +168,8 @@ repair_design
 set forwarded_outputs [get_ports {res_d[*] res_valid chg_code[*] chg_dir[*] chg_strobe}]
 set_false_path -setup -to $forwarded_outputs
 repair_timing -setup -setup_margin $setup_margin
+remove_rebuffer_chains 3
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 unset_path_exceptions -setup -to $forwarded_outputs
 
 # Legalize
