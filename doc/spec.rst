@@ -349,7 +349,7 @@ data eye at both corners. A plain inverted clock leaves the result outputs
 about 2.8 ns of hold, so the delay moves the edge later by two
 ``sg13g2_dlygate4sd3_1`` cells in each forwarded clock. With the chip's clock
 tree that gives at least 1.09 ns of setup and 1.37 ns of hold at both corners
-(placement estimate, chip run 7).
+(placement estimate, run 8).
 
 ``rst_n`` asserts asynchronously and is released through a two-flop
 synchroniser in each domain. A write to ``INPUT_RESET`` resets the input
