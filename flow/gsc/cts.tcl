@@ -116,34 +116,44 @@ clock_tree_synthesis -root_buf $trunk_buffer -buf_list $cts_buffers \
     -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
     -balance_levels -dont_use_dummy_load
 
-# Move each tree buffer to the centre of its loads, from the leaves up
+# Move each tree buffer and clock gate to the centre of its loads, from the leaves up
 # The builder's branch points often land on the tiles or SRAMs, and legalizing
 # them packed whole tree levels into free rows of the spine, with loads up to
-# 2 mm away and 1 ns of skew among the free-running flops. Moved to their loads'
-# centres before legalizing, the buffers keep that spread to about 0.35 ns.
+# 2 mm away and 1 ns of skew among the free-running flops. The clock gates move
+# with their trees, since a gate left behind drives its tree over a long wire.
+proc clock_input {inst} {
+    return [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+}
+proc clock_output {inst} {
+    return [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]]
+}
+proc is_clock_cell {inst} {
+    return [expr {[string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
+}
 proc tree_depth {inst} {
     set depth 0
     while {1} {
         set driver ""
-        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        foreach iterm [[[clock_input $inst] getNet] getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} { return $depth }
+        if {$driver eq "" || ![is_clock_cell $driver]} { return $depth }
         incr depth
         set inst $driver
     }
 }
 set tree {}
 foreach inst [$block getInsts] {
-    if {[string match clkbuf_* [$inst getName]]} { lappend tree [list $inst [tree_depth $inst]] }
+    if {[is_clock_cell $inst]} { lappend tree [list $inst [tree_depth $inst]] }
 }
 foreach item [lsort -integer -index 1 -decreasing $tree] {
     set inst [lindex $item 0]
+    set output [clock_output $inst]
     set x 0
     set y 0
     set loads 0
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
+    foreach iterm [[$output getNet] getITerms] {
+        if {$iterm eq $output} continue
         lassign [$iterm getAvgXY] found load_x load_y
         incr x $load_x
         incr y $load_y
@@ -152,7 +162,7 @@ foreach item [lsort -integer -index 1 -decreasing $tree] {
     if {$loads == 0} continue
     $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
 }
-puts "cts: [llength $tree] tree buffers moved to their loads' centres"
+puts "cts: [llength $tree] tree buffers and clock gates moved to their loads' centres"
 detailed_placement -max_displacement $tree_displacement
 
 # Hang each SRAM on the register tree

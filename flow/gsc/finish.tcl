@@ -3,7 +3,7 @@
 source [expr {[info exists ::env(GSC_SETTINGS)] ? $::env(GSC_SETTINGS) : "flow/gsc/settings.tcl"}]
 set started [clock seconds]
 set_thread_count [setting_from_env THREADS 4]
-read_db $build_dir/7_route.odb
+read_db $build_dir/8_eco.odb
 
 # Fill the rows
 # Plain fill only, because the kit's decap cells can break M1.b beside the routed wires.

@@ -52,12 +52,17 @@ gsc_route_ENV = $(gsc_SESSION)
 gsc_route_TOOL = openroad -version
 $(eval $(call stage_key,gsc,route,cts))
 
+gsc_eco_INPUTS = flow/gsc/eco.tcl flow/repair.tcl $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc
+gsc_eco_ENV = $(gsc_SESSION)
+gsc_eco_TOOL = openroad -version
+$(eval $(call stage_key,gsc,eco,route))
+
 gsc_finish_INPUTS = flow/gsc/finish.tcl $(gsc_SESSION_INPUTS)
 gsc_finish_ENV = $(gsc_SESSION)
 gsc_finish_TOOL = openroad -version
-$(eval $(call stage_key,gsc,finish,route))
+$(eval $(call stage_key,gsc,finish,eco))
 
-.PHONY: synth-gsc floorplan-gsc macros-gsc pdn-gsc place-gsc cts-gsc route-gsc finish-gsc check-gsc check-gsc-bad early-gsc clean-gsc
+.PHONY: synth-gsc floorplan-gsc macros-gsc pdn-gsc place-gsc cts-gsc route-gsc eco-gsc finish-gsc check-gsc check-gsc-bad early-gsc clean-gsc
 
 synth-gsc: $(GSC)/synth.v
 floorplan-gsc: $(GSC)/2_floorplan.odb
@@ -66,6 +71,7 @@ pdn-gsc: $(GSC)/4_pdn.odb
 place-gsc: $(GSC)/5_place.odb
 cts-gsc: $(GSC)/6_cts.odb
 route-gsc: $(GSC)/7_route.odb
+eco-gsc: $(GSC)/8_eco.odb
 finish-gsc: $(GSC)/final.odb
 
 $(GSC)/synth.v: $(GSC)/keys/synth.key
@@ -92,8 +98,11 @@ $(GSC)/6_cts.odb: $(GSC)/keys/cts.key $(GSC)/5_place.odb
 $(GSC)/7_route.odb: $(GSC)/keys/route.key $(GSC)/6_cts.odb
 	env $(gsc_route_ENV) THREADS=$(THREADS) $(OPENROAD) -log $(GSC)/logs/7_route.log flow/gsc/route.tcl
 
-$(GSC)/final.odb: $(GSC)/keys/finish.key $(GSC)/7_route.odb
-	env $(gsc_finish_ENV) THREADS=$(THREADS) $(OPENROAD) -log $(GSC)/logs/8_finish.log flow/gsc/finish.tcl
+$(GSC)/8_eco.odb: $(GSC)/keys/eco.key $(GSC)/7_route.odb
+	env $(gsc_eco_ENV) THREADS=$(THREADS) $(OPENROAD) -log $(GSC)/logs/8_eco.log flow/gsc/eco.tcl
+
+$(GSC)/final.odb: $(GSC)/keys/finish.key $(GSC)/8_eco.odb
+	env $(gsc_finish_ENV) THREADS=$(THREADS) $(OPENROAD) -log $(GSC)/logs/9_finish.log flow/gsc/finish.tcl
 
 # Floorplan and scan targets of both levels
 gsc_CHECK_ENV = $(gsc_SESSION) CHECK_GSC_DB=$(GSC)/5_place.odb CHECK_ECU_DB=$(ECU)/4_place.odb

@@ -45,20 +45,23 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
+# Estimate again after the diodes and legalization
+# The resizer stops on parasitics left stale by database edits (EST-0104).
+estimate_parasitics -placement
+
 # Route globally
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
+
+# Repair on the global routes, with the forwarded outputs left out as at the tree
+set forwarded_outputs [get_ports {res_d[*] res_valid chg_code[*] chg_dir[*] chg_strobe}]
+set_false_path -to $forwarded_outputs
 estimate_parasitics -global_routing
 puts "route: after global routing"
 report_worst_slack -max
 report_worst_slack -min
-
-# Repair again on the global routes, with the forwarded outputs left out as at the tree
-set forwarded_outputs [get_ports {res_d[*] res_valid chg_code[*] chg_dir[*] chg_strobe}]
-set_false_path -to $forwarded_outputs
-repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 remove_rebuffer_chains 3
 repair_timing -setup -setup_margin $route_setup_margin -skip_buffering

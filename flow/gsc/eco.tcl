@@ -1,0 +1,100 @@
+# Chip timing ECO on the routed database
+
+source [expr {[info exists ::env(GSC_SETTINGS)] ? $::env(GSC_SETTINGS) : "flow/gsc/settings.tcl"}]
+source flow/repair.tcl
+set started [clock seconds]
+set_thread_count [setting_from_env THREADS 4]
+read_db $build_dir/7_route.odb
+set block [ord::get_db_block]
+
+# Read both corners, the constraints and the routed parasitics
+define_corners slow fast
+foreach lib [corner_libs slow_1p08V_125C] { read_liberty -corner slow $lib }
+foreach lib [corner_libs fast_1p32V_m40C] { read_liberty -corner fast $lib }
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform/setRC.tcl
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/7_route.spef
+}
+set forwarded_outputs [get_ports {res_d[*] res_valid chg_code[*] chg_dir[*] chg_strobe}]
+set_false_path -to $forwarded_outputs
+proc slack_line {} {
+    set line ""
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        append line [format "%s setup %s hold %s  " $corner \
+            [sta::format_time [sta::worst_slack_scene $scene max] 3] [sta::format_time [sta::worst_slack_scene $scene min] 3]]
+    }
+    return $line
+}
+set before [slack_line]
+puts "eco: before, $before"
+
+# Note each cell's master and place, to find what the repair touched
+set was {}
+foreach inst [$block getInsts] {
+    dict set was [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair setup by sizing, then hold, inside an incremental global route
+# Cells move at most 100 um across and 50 um up or down, so that few nets
+# besides the repaired ones need routing again.
+set eco_setup_margin 0.05
+set eco_displacement {100 50}
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $eco_displacement
+check_placement -verbose
+
+# Take up the wires of every net whose pins were added, resized or moved
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $was $name] && [dict get $was $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+global_connect
+
+# Route the changed nets in detail and repair their antennas
+set route_args [list -output_drc $build_dir/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+    repair_antennas $diode_cell
+    global_connect
+    detailed_route {*}$route_args
+}
+set markers [drt::detailed_route_num_drvs]
+write_db $build_dir/8_eco.odb
+
+# Time on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/8_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/8_eco.spef
+}
+set report [open $build_dir/eco.rpt w]
+puts $report "before: $before"
+puts $report "after:  [slack_line]"
+puts $report "nets routed again: [dict size $touched]"
+puts $report "router markers: $markers"
+puts $report "run time [expr {[clock seconds] - $started}] s"
+close $report
+puts [exec cat $build_dir/eco.rpt]
