@@ -53,6 +53,18 @@ run_test early_gsc_signoff signoff run signoff/gsc.toml --early build/gsc/synth.
 run_test floorplan_gsc make check-gsc THREADS="$threads"
 run_test floorplan_gsc_bad_case make check-gsc-bad THREADS="$threads"
 
+# Scan flush of the routed tile and its broken-chain case
+run_test scan_flush_ecu make scan-flush-ecu
+run_test scan_flush_bad_case make scan-flush-bad
+
+# Own measurements, each on an input that it must refuse
+run_test signoff_ecu_timing_ir signoff run signoff/ecu.toml --only timing,ir,power,grid \
+    -j "$threads" --out build/signoff/ecu
+for check in flat-timing clock hold-area utilization ir current pinout; do
+    run_test "measure_${check//-/_}_bad_case" make "measure-$check-bad" THREADS="$threads"
+done
+run_test pinout_gsc make measure-pinout MEASURE_GSC_ODB=build/gsc/5_place.odb
+
 # Summary
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${missed[*]}"

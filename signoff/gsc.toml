@@ -3,6 +3,9 @@
 include = "signoff/gsc.limits.toml"
 design = "design.json"
 
+# The chip's decks and gate-level runs take several times a block's
+patience = 4
+
 [vars]
 ecu_views = "build/ecu/views"
 
