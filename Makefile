@@ -183,11 +183,18 @@ include flow/scan_flush.mk
 test:
 	THREADS=$(THREADS) scripts/run_tests.sh
 
-# Placed chip picture for the documents
+# Routed pictures of both levels for the documents
 .PHONY: picture
-picture: $(GSC)/5_place.odb
-	env PICTURE_DB=$(GSC)/5_place.odb PICTURE_PNG=doc/images/gsc_placed.png \
+picture: $(GSC)/final.odb $(ECU)/6_final.odb
+	env PICTURE_DB=$(GSC)/final.odb PICTURE_PNG=doc/images/gsc_routed.png \
 	    $(OPENROAD) -log $(GSC)/logs/picture.log scripts/layout_picture.tcl
+	env PICTURE_DB=$(ECU)/6_final.odb PICTURE_PNG=doc/images/ecu_routed.png \
+	    $(OPENROAD) -log $(ECU)/logs/picture.log scripts/layout_picture.tcl
+
+# Full build and sign-off of both levels, with the own measurements
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) BUILD_ROOT=$(BUILD_ROOT) scripts/signoff_all.sh
 
 # Four-state check that no output is unknown once reset has acted, and its
 # bad case, a run with the reset left out, which must fail

@@ -16,6 +16,7 @@ foreach lib [corner_libs fast_1p32V_m40C] { read_liberty -corner fast $lib }
 read_sdc $func_sdc
 source $platform/setRC.tcl
 unset_case_analysis [get_ports scan_en]
+source flow/gsc/slew.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 estimate_parasitics -placement
@@ -262,9 +263,16 @@ write_db $build_dir/6_cts_tree.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
+source flow/gsc/slew.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+estimate_parasitics -placement
+
+# Repair slew and capacitance again
+# Moved clock gates leave their enables long, and the scan links of the
+# output flops are never timed in this mode, so both need buffers here.
+repair_design
 estimate_parasitics -placement
 puts "cts: after the tree"
 report_worst_slack -max

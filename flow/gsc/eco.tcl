@@ -15,6 +15,7 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform/setRC.tcl
 unset_case_analysis [get_ports scan_en]
+source flow/gsc/slew.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]

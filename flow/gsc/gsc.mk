@@ -42,17 +42,17 @@ gsc_place_ENV = $(gsc_SESSION)
 gsc_place_TOOL = openroad -version
 $(eval $(call stage_key,gsc,place,pdn))
 
-gsc_cts_INPUTS = flow/gsc/cts.tcl flow/repair.tcl $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc
+gsc_cts_INPUTS = flow/gsc/cts.tcl flow/gsc/slew.tcl flow/repair.tcl $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc
 gsc_cts_ENV = $(gsc_SESSION)
 gsc_cts_TOOL = openroad -version
 $(eval $(call stage_key,gsc,cts,place))
 
-gsc_route_INPUTS = flow/gsc/route.tcl flow/repair.tcl $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc
+gsc_route_INPUTS = flow/gsc/route.tcl flow/gsc/slew.tcl flow/repair.tcl $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc
 gsc_route_ENV = $(gsc_SESSION)
 gsc_route_TOOL = openroad -version
 $(eval $(call stage_key,gsc,route,cts))
 
-gsc_eco_INPUTS = flow/gsc/eco.tcl flow/repair.tcl $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc
+gsc_eco_INPUTS = flow/gsc/eco.tcl flow/gsc/slew.tcl flow/repair.tcl $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc
 gsc_eco_ENV = $(gsc_SESSION)
 gsc_eco_TOOL = openroad -version
 $(eval $(call stage_key,gsc,eco,route))
