@@ -175,6 +175,7 @@ early-ecu: $(ECU)/4_place.odb
 	signoff run signoff/ecu.toml --early $(ECU)/4_place.odb
 
 -include flow/gsc/gsc.mk
+-include flow/gsc/stream.mk
 include flow/measure.mk
 include flow/scan_flush.mk
 

@@ -30,7 +30,7 @@ step() {
 
 # Build both levels from their sources
 step build_ecu make finish-ecu views-ecu THREADS="$threads"
-step build_gsc make gds-gsc THREADS="$threads"
+step build_gsc make stream-gsc THREADS="$threads"
 
 # Sign off the tile, then the chip, which reads the tile's run
 step signoff_ecu signoff run signoff/ecu.toml -j "$threads" --out "$build/signoff/ecu"

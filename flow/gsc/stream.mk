@@ -1,0 +1,42 @@
+# Chip stream, seal ring and fill
+
+# Layouts, read in place
+# The kit's SRAM layouts come from the PDK, as their LEFs do, and the tile's
+# from its own stream.
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SEALRING_SCRIPT := $(KIT_KLAYOUT)/tech/scripts/sealring.py
+gsc_STREAM_LEFS := $(TECH_LEF) $(CELL_LEF) $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef \
+    $(call sram_lefs,$(gsc_MACROS)) $(GSC_ECU_VIEWS)/ecu.lef
+gsc_STREAM_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
+    $(foreach macro,$(gsc_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
+gsc_BLOCK_GDS := $(ECU)/6_final.gds
+
+# Metal fill keeps clear of these cells on the layers that they draw
+gsc_FILL_KEEP_CLEAR := RM_IHPSG13_* bondpad_*
+
+gsc_stream_INPUTS = flow/gsc/stream.py flow/gsc/fill.py $(gsc_STREAM_LEFS) $(gsc_STREAM_GDS) $(gsc_BLOCK_GDS) \
+    $(KLAYOUT_TECH) $(KLAYOUT_MAP) $(SEALRING_SCRIPT)
+gsc_stream_ENV = TOP=$(gsc_TOP) LEFS='$(gsc_STREAM_LEFS)' GDS_FILES='$(gsc_STREAM_GDS)' BLOCK_GDS='$(gsc_BLOCK_GDS)' \
+    KLAYOUT_TECH=$(KLAYOUT_TECH) KLAYOUT_MAP=$(KLAYOUT_MAP) FILL_KEEP_CLEAR='$(gsc_FILL_KEEP_CLEAR)'
+gsc_stream_TOOL = klayout -v; $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)'
+$(eval $(call stage_key,gsc,stream,finish))
+
+.PHONY: stream-gsc
+stream-gsc: $(GSC)/final.gds
+
+# Make the kit's seal ring on the DEF's die
+$(GSC)/sealring.gds: $(GSC)/keys/stream.key $(GSC)/final.odb
+	@mkdir -p $(GSC)/logs
+	read -r x y width height < <(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} \
+	    /^DIEAREA/ {print $$3 / units, $$4 / units, ($$7 - $$3) / units, ($$8 - $$4) / units; exit}' $(GSC)/final.def); \
+	env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(SEALRING_SCRIPT) \
+	    -rd width=$$width -rd height=$$height -rd offset_x=$$x -rd offset_y=$$y -rd output=$@ \
+	    2>&1 | tee $(GSC)/logs/10_sealring.log
+
+$(GSC)/stream.gds: $(GSC)/keys/stream.key $(GSC)/final.odb $(GSC)/sealring.gds
+	env $(gsc_stream_ENV) DEF=$(GSC)/final.def SEALRING_GDS=$(GSC)/sealring.gds GDS=$@ \
+	    $(PYTHON_EXE) flow/gsc/stream.py 2>&1 | tee $(GSC)/logs/10_stream.log
+
+$(GSC)/final.gds: $(GSC)/keys/stream.key $(GSC)/stream.gds
+	env $(gsc_stream_ENV) STREAM_GDS=$(GSC)/stream.gds GDS=$@ THREADS=$(THREADS) \
+	    $(PYTHON_EXE) flow/gsc/fill.py 2>&1 | tee $(GSC)/logs/10_fill.log
