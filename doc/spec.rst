@@ -337,6 +337,15 @@ SRAM clock pins are balanced with the flops around them, because a pad-side
 register on a short branch that meets a late SRAM output is the main hold
 exposure. Each tile's clock pin is driven its own insertion delay early.
 
+The trunk is six ``sg13g2_buf_16`` about 250 um apart, north through the west
+gutter, east through the logic band and along the spine. At its end the
+register tree starts, with leaves of at most eight sinks, and a separate
+strong buffer drives one buffer beside each tile's clock pin, so that a tile
+pin sees the trunk, two buffers and the spine wire. Each SRAM is fed by a copy
+of the register tree's buffers below the nearest tree buffer with room, down
+to a leaf's depth. Tree buffers and clock gates are placed at the centre of
+their loads, because the tree builder's branch points fall on the macros.
+
 The event inputs arrive 1.0 ns to 5.0 ns after ``ev_clk`` at its pin. With the
 capture flops at the west pads and a shallow ``ev_clk`` tree, the hold margin
 is about 0.9 ns before that tree, so its insertion delay must stay well below

@@ -166,6 +166,12 @@ foreach item [lsort -integer -index 1 -decreasing $tree] {
 puts "cts: [llength $tree] tree buffers and clock gates moved to their loads' centres"
 detailed_placement -max_displacement $tree_displacement
 
+# Buffer the long clock wires that the move leaves
+# A repeater moves onto its load, so a branch whose loads lie far apart spans
+# up to 2 mm unbuffered, which global routing timed at several ns.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 300
+
 # Hang each SRAM on the register tree
 # The nearest tree buffer with room below the fanout limit feeds a copy of the buffers beneath it down to
 # a leaf, placed at the SRAM's clock pin, so that the SRAM is clocked with the flops around it.

@@ -36,6 +36,17 @@ proc slack_line {} {
 set before [slack_line]
 puts "eco: before, $before"
 
+# Pass the routed chip on unchanged when nothing fails
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+    file copy -force $build_dir/7_route.spef $build_dir/8_eco.spef
+    write_db $build_dir/8_eco.odb
+    set report [open $build_dir/eco.rpt w]
+    puts $report "before: $before"
+    puts $report "no violation, routed chip passed on unchanged"
+    close $report
+    exit
+}
+
 # Note each cell's master and place, to find what the repair touched
 set was {}
 foreach inst [$block getInsts] {
