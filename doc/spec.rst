@@ -420,7 +420,9 @@ Floorplan
 
 The die is square. Its core is set by 53% utilization (cells, taps and macros
 over the core) or by the pad ring, whichever is larger, and is fixed at RTL
-freeze. At the chip level each tile counts as a macro of its full outline.
+freeze. For this figure each tile counts by its cells and bank, as in the
+plan's estimate. The sign-off's placement check reports the figure with each
+tile counted by its outline.
 
 The east column holds the tiles, stacked from the south core edge in R0. A
 tile is as wide as its bank and 207.9 um tall, with the bank along its north
@@ -454,29 +456,34 @@ become scan flops, and about 15% for repair buffers and the tree. At about 70%
 of the band that needs 36 rows of 3.78 um, so the tile is 207.90 um tall
 (55 rows, with the bank, its halo and one row at the south edge).
 
-The core side follows from the larger of three figures, all from the first
-placement at ``N_ECU`` = 6:
+The core side follows from the larger of three figures. The first placement
+at ``N_ECU`` = 6 gave these:
 
 .. list-table::
    :header-rows: 1
 
    * - Bound
-     - Core side
+     - Core side, first placement
+     - Core side, routed chip (run 9)
    * - 53% utilization, each tile counted by its cells and bank
      - 1,607.2 um
+     - 1,752.4 um
    * - Pad ring (20 pads of 80 um a side between 180 um corners)
+     - 1,565 um
      - 1,565 um
    * - Macro row: tile 784.80 um, spine 41.6 um, ``u_seg`` 784.48 um, west
        gutter 40 um
      - 1,649.3 um
+     - 1,649.3 um
 
-The macro row binds, so the core is 1,651.2 x 1,648.1 um on the site grid and
-the die 2,327 um square. Utilization is then 51.8% with each tile counted by
-its cells and bank, and 63.9% with each tile counted by its outline, which is
-the figure that the sign-off's placement check reports. Six tiles make a
-column of 1,247.4 um, which leaves a strip of 400.7 um above them for the
-charge output flops. Between ``u_seg`` and ``u_cmat`` the logic band is
-1,243.6 um high.
+Scan flops, the clock tree and repair buffers took the chip's cells from
+334,862 um2 at synthesis to 483,224 um2 once routed, and the tiles from
+106,666 um2 to 125,027 um2 each, so the 53% figure binds at RTL freeze. The
+core is fixed at 1,752 um a side (1,751.5 x 1,746.4 um on the site grid) and
+the die at 2,427 um square. The first pass (runs 8 and 9) was drawn on the
+earlier 1,651.2 x 1,648.1 um core and 2,327 um die, at 59.8% with each tile
+counted by its cells and bank and 68.2% by its outline. Six tiles make a
+column of 1,247.4 um, and the charge output flops sit in the strip above it.
 
 Power
 -----

@@ -119,7 +119,7 @@ reason = "in test the reset synchronisers are bypassed and the tester holds rst_
 
 # Scan, inserted by the flow
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "ecu/scan_in" = 0 }
 ports = []
 stage = "layout"
-reason = "the flow replaces every flop by its scan twin after synthesis and stitches four chains by location, from ev_d[3:0] through the tiles' chains to the res_d[3:0] test muxes"
+reason = "the flow replaces every flop by its scan twin after synthesis and stitches four chains by location, from ev_d[3:0] through the tiles' chains to the res_d[3:0] test muxes; each tile's scan_in, tied low in the RTL, is driven by a chain in the layout and is read only in shift"

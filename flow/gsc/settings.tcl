@@ -48,10 +48,11 @@ proc instance_of {master} {
 }
 
 # Die and core
-# Core: sqrt(area / 0.53) = 1,607 um (334,862 um2 chip cells, 394,109 um2 SRAM, 6 tiles of 106,666 um2) beats the pad ring's
-# 1,565 um, but the macro row (tile, 40 um spine, u_seg, 40 um gutter) needs 1,652 um on the site grid, so the row sets it.
+# Fixed at RTL freeze from the routed chip of run 9: 483,224 um2 of chip cells, 394,109 um2 of SRAM and six tiles of
+# 125,027 um2 (cells and bank) need sqrt(1,627,489 / 0.53) = 1,752 um at 53%, above the pad ring's 1,565 um and the
+# macro row's 1,649 um.
 set target_utilization 0.53
-set core_side 1652.0
+set core_side 1752.0
 set sealring_offset 70.0
 set bondpad_size 70.0
 set io_length 180.0
