@@ -90,7 +90,8 @@ First review
      - medium
      - ``REQUEST_ERRORS`` and the ``N_ECU`` register. ``scan_en`` is timed in
        the ``shift`` mode, so capture is timed at 40 ns
-     - ``errors``, shift-mode timing report (owed)
+     - ``errors``; shift mode timed by sign-off in run 9, with its hold
+       misses on the scan inputs listed as open
    * - DR-11
      - A 175 um tile gives a logic band of 86,795 um2 for 62,160 um2 of cells,
        78-86% after scan and hold buffers
@@ -110,12 +111,13 @@ First review
      - medium
      - Width and height sums for 6 to 9 tiles, one shared ``cfg_rdata``
      - run 3: 211 spine nets on 172 tracks, at most 123 across one cut;
-       global-route overflow still open
+       global-route overflow 0 in runs 5 and 9
    * - DR-14
      - A tile drop of 3% plus a chip drop of 3% gives 6% at a far tile
      - high
      - 1% in the tile and 2% at the chip level, summed by a project script
-     - both levels' IR-drop checks (owed)
+     - both levels' IR-drop checks and the summed drop, 0.45% at worst
+       (run 9)
 
 The first review also noted, without a full failing case, that every result
 record needs a header word because the result bus has no frame pin, that the

@@ -75,6 +75,37 @@ figure. The records beside this table give cause and fix.
      - 0 (router)
      - 
 
+   * - 7
+     - ``ecu``
+     - scan, routing, views, full sign-off
+     - 0.386 (sign-off)
+     - 0.000
+     - 0.078 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 74,537
+   * - 8
+     - ``gsc``
+     - scan, clock tree
+     - -0.286 (core paths)
+     - 
+     - 0.044 slow, 0.030 fast
+     - 
+     - 
+     - 
+
+   * - 9
+     - ``gsc``
+     - detailed route, fill, seal ring, GDS, full sign-off
+     - -2.190 (sign-off)
+     - -7.607 (flat)
+     - -0.139 fast, -1.655 shift
+     - 0
+     - 12 (sign-off drc), 0 (router)
+     - 483,224
+
 Records: ``r01_first_synthesis.rst``, ``r02_tile_height.rst``,
 ``r03_chip_placement.rst``, ``r04_bench_latency.rst``,
-``r05_chip_congestion.rst``, ``r06_tile_route.rst``.
+``r05_chip_congestion.rst``, ``r06_tile_route.rst``, ``r07_tile_scan.rst``,
+``r08_chip_scan_and_tree.rst``, ``r09_chip_route.rst``. Short excerpts of the sign-off
+reports are in ``excerpts/``.
