@@ -4,11 +4,16 @@ read_db $::env(CHECK_DB)
 
 # Take the first flop's power pin off VDD
 set block [ord::get_db_block]
+set cut ""
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_dfrbpq_1"} {
+    if {[[$inst getMaster] isSequential]} {
         [$inst findITerm VDD] disconnect
-        puts "case: [$inst getName]/VDD is on no net"
+        set cut [$inst getName]
+        puts "case: $cut/VDD is on no net"
         break
     }
+}
+if {$cut eq ""} {
+    error "case: the tile holds no flop to take off its supply"
 }
 write_db $::env(CASE_DB)
