@@ -38,8 +38,8 @@ Five routing runs came before the kept one:
 
 Attempt 4 is the kept run: its routed database, finished by the finish stage
 and streamed by the stream scripts of commit ``3acdaf7`` without the ECO
-stage, is the layout that ``signoff run`` judged. The place and tree stages
-were those of commit ``5dd01a5`` and the routing stage that of commit
+stage, is the layout that ``signoff run`` judged. The place stage was that of
+commit ``5dd01a5``, and the tree and routing stages those of commit
 ``7cee9f5``. The later changes above were made after attempt 4 and have not
 yet produced a routed chip.
 

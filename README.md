@@ -39,8 +39,8 @@ the table below.
 ## Targets and measured figures
 
 Tile figures come from run 7 (the full `signoff run signoff/ecu.toml` at
-commit `5dd01a5`). Chip figures come from run 9: the chip placed and
-clock-treed by the flow of commit `5dd01a5` and routed by that of commit
+commit `5dd01a5`). Chip figures come from run 9: the chip placed by the
+flow of commit `5dd01a5`, given its tree and routed by that of commit
 `7cee9f5`, with fill cells and the stream from commit `3acdaf7`, judged by
 `signoff run` and the own measurements on its final layout (see
 `runs/r09_chip_route.rst` for what differs from the flow of the latest
