@@ -108,7 +108,9 @@ drop sign-off for the measurements, every own measurement on an input that it
 must refuse, `signoff run --early` on the placed tile and the synthesized
 chip, the floorplan check of the placed chip with its bad case and the
 pinout of the placed chip, and ends with a count of passed and failed tests.
-CI runs it through `.ci/run`.
+CI runs it through `.ci/run`. A trial of `.ci/run` in a clean clone of commit
+`df06576`, with an empty HOME, gave 23 passed and 0 failed in about 31
+minutes.
 
 `make signoff` rebuilds both levels from the sources to GDS, runs `signoff
 run` on the tile and then on the chip, and runs the own measurements; it
