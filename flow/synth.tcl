@@ -34,9 +34,21 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # Elaborate and optimise generically
-# Booth-encode the multipliers, which saves about a fifth of a tile's cells
-synth -top $top -flatten -booth -run :fine
-synth -top $top -flatten -noabc -run fine:check
+# Booth-encode the multipliers, which saves about a fifth of a tile's cells.
+# State machines keep the RTL's encoding: recoded, u_dropt's out_kind gained two
+# unnamed state bits that sign-off's rtl check could not pair with the RTL, and
+# 42 registers downstream of them failed (run 9).
+synth -top $top -flatten -booth -nofsm -run :fine
+# At the chip, adders take a Sklansky prefix carry in place of a ripple: the
+# comp to xform path then came 0.94 ns shorter (slow corner, no wires) for 0.2%
+# more cell area. The tile meets its clock with ripple carry and keeps its netlist.
+if {$level eq "gsc"} {
+    opt -fast -full
+    memory_map
+    opt -full
+    techmap -map +/techmap.v -map +/choices/sklansky.v
+}
+synth -top $top -flatten -noabc -nofsm -run fine:check
 opt_clean -purge
 
 # Name every flop after the signal it drives

@@ -4,21 +4,25 @@ source [expr {[info exists ::env(GSC_SETTINGS)] ? $::env(GSC_SETTINGS) : "flow/g
 set started [clock seconds]
 set_thread_count [setting_from_env THREADS 4]
 source flow/repair.tcl
+
+# Buffer clock wires longer than 300 um with strong buffers only
+# Left to choose, the resizer put buf_2 repeaters into the tree, one of them
+# 0.44 ns slow once globally routed.
+proc repair_clock_wires {} {
+    set weak [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}]
+    set_dont_use $weak
+    repair_clock_nets -max_wire_length 300
+    unset_dont_use $weak
+}
 read_db $build_dir/5_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Read both corners, the constraints and the wire model
-define_corners slow fast
-foreach lib [corner_libs slow_1p08V_125C] { read_liberty -corner slow $lib }
-foreach lib [corner_libs fast_1p32V_m40C] { read_liberty -corner fast $lib }
-read_sdc $func_sdc
-source $platform/setRC.tcl
-unset_case_analysis [get_ports scan_en]
-source flow/gsc/slew.tcl
+# Read both corners, both modes' constraints and the wire model
+source flow/gsc/timing.tcl
+read_timing 0
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 estimate_parasitics -placement
 
 # Take the SRAMs' and tiles' clock pins off the net
@@ -109,6 +113,7 @@ detailed_placement -max_displacement $max_displacement
 foreach inst [$block getInsts] {
     if {[string match clock_trunk_* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
+
 estimate_parasitics -placement
 
 # Build the tree below the trunk, with leaves no larger than the fanout limit
@@ -170,7 +175,49 @@ detailed_placement -max_displacement $tree_displacement
 # A repeater moves onto its load, so a branch whose loads lie far apart spans
 # up to 2 mm unbuffered, which global routing timed at several ns.
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 300
+repair_clock_wires
+
+# Tap the input domain's test clock off the trunk
+# In shift, test_mode selects clk for the ev_clk domain through a clock mux.
+# Hung on a leaf of the register tree, the mux clocked that domain 4.4 ns
+# after the pin, against 1.4 ns for ev_clk in the functional mode, and the
+# event inputs' 1 ns of tester hold then needed 3 ns of delay cells that the
+# functional setup could not spare. From the trunk buffer nearest to it, the
+# mux sees clk as early as it sees ev_clk.
+# It is moved once the tree is built, since a trunk net with a load that is
+# not a buffer gets a tree of its own, which delays the rest of the trunk.
+set test_mux ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_mux2_2" && [string match *u_input_clock* [$inst getName]]} {
+        set test_mux [$inst findITerm A1]
+    }
+}
+if {$test_mux eq ""} { error "cts: no clock mux of the input domain" }
+lassign [$test_mux getAvgXY] found mux_x mux_y
+set tap_net $pad_net
+set tap_distance [expr {abs($pad_x - $mux_x) + abs($pad_y - $mux_y)}]
+for {set i 1} {$i < $index} {incr i} {
+    lassign [[[$block findInst clock_trunk_$i] findITerm X] getAvgXY] found x y
+    set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+    if {$distance < $tap_distance} {
+        set tap_net [$block findNet clock_trunk_${i}_net]
+        set tap_distance $distance
+    }
+}
+$test_mux disconnect
+$test_mux connect $tap_net
+puts [format "cts: %s/%s tapped off %s, %.0f um away" [[$test_mux getInst] getName] [[$test_mux getMTerm] getName] \
+    [$tap_net getName] [expr {double($tap_distance) / $dbu}]]
+
+# Balance the register tree by arrival, in two rounds
+source flow/gsc/clock_balance.tcl
+foreach {mode sdc} $timing_modes {
+    in_mode $mode { set_propagated_clock [all_clocks] }
+}
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    clock_balance::run [$block findNet $trunk_net]
+}
 
 # Hang each SRAM on the register tree
 # The nearest tree buffer with room below the fanout limit feeds a copy of the buffers beneath it down to
@@ -267,12 +314,13 @@ write_db $build_dir/6_cts_tree.odb
 
 # Time with the tree
 set ::clock_tree_built 1
-read_sdc $func_sdc
-unset_case_analysis [get_ports scan_en]
-source flow/gsc/slew.tcl
-set_propagated_clock [all_clocks]
+foreach {mode sdc} $timing_modes {
+    in_mode $mode { set_propagated_clock [all_clocks] }
+}
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_wires
+estimate_parasitics -placement
+clock_balance::run [$block findNet $trunk_net]
 estimate_parasitics -placement
 
 # Repair slew and capacitance again
@@ -281,40 +329,28 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 puts "cts: after the tree"
-report_worst_slack -max
-report_worst_slack -min
+puts [scene_slacks]
 
-# Repair setup, then hold at both corners
-# The forwarded outputs are left out of repair: with two corners loaded, their clock's latency mixes the
-# corners' pad delays, so they read several ns wrong both ways. They are timed one corner at a time.
-set forwarded_outputs [get_ports {res_d[*] res_valid chg_code[*] chg_dir[*] chg_strobe}]
-set_false_path -to $forwarded_outputs
+# Repair setup, then hold, in both modes at both corners
+leave_out_forwarded_outputs
 repair_timing -setup -setup_margin $setup_margin
 remove_rebuffer_chains 3
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
-unset_path_exceptions -to $forwarded_outputs
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 estimate_parasitics -placement
 global_connect
 
-# Report the tree and the timing, one corner at a time
+# Report the tree and the timing
 file delete $build_dir/cts_clock.rpt
 foreach corner {slow fast} {
-    tee -file $build_dir/cts_clock.rpt -append -quiet [list report_clock_latency -scenes $corner]
+    tee -file $build_dir/cts_clock.rpt -append -quiet [list report_clock_latency -scenes func_$corner]
 }
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $build_dir/cts_timing.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $build_dir/cts_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/cts_timing.rpt
+report_scenes $build_dir/cts_timing.rpt
 set report [open $build_dir/cts.rpt w]
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts $report [format "%s: setup WNS %s ns, TNS %s ns, hold WNS %s ns" $corner \
-        [sta::format_time [sta::worst_slack_scene $scene max] 3] \
-        [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 3] \
-        [sta::format_time [sta::worst_slack_scene $scene min] 3]]
-}
+puts $report [scene_slacks]
+puts $report "forwarded outputs left out (timed one corner at a time)"
 puts $report "run time [expr {[clock seconds] - $started}] s"
 close $report
 puts [exec cat $build_dir/cts.rpt]

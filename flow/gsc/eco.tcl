@@ -7,31 +7,14 @@ set_thread_count [setting_from_env THREADS 4]
 read_db $build_dir/7_route.odb
 set block [ord::get_db_block]
 
-# Read both corners, the constraints and the routed parasitics
-define_corners slow fast
-foreach lib [corner_libs slow_1p08V_125C] { read_liberty -corner slow $lib }
-foreach lib [corner_libs fast_1p32V_m40C] { read_liberty -corner fast $lib }
-set ::clock_tree_built 1
-read_sdc $func_sdc
-source $platform/setRC.tcl
-unset_case_analysis [get_ports scan_en]
-source flow/gsc/slew.tcl
-set_propagated_clock [all_clocks]
+# Read both corners, both modes' constraints and the routed parasitics
+source flow/gsc/timing.tcl
+read_timing 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/7_route.spef
-}
-set forwarded_outputs [get_ports {res_d[*] res_valid chg_code[*] chg_dir[*] chg_strobe}]
-set_false_path -to $forwarded_outputs
+read_spef $build_dir/7_route.spef
+leave_out_forwarded_outputs
 proc slack_line {} {
-    set line ""
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        append line [format "%s setup %s hold %s  " $corner \
-            [sta::format_time [sta::worst_slack_scene $scene max] 3] [sta::format_time [sta::worst_slack_scene $scene min] 3]]
-    }
-    return $line
+    return [string map {\n "; "} [scene_slacks]]
 }
 set before [slack_line]
 puts "eco: before, $before"
@@ -62,7 +45,12 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement $eco_displacement
+# A hold buffer at a crowded pin may find no row within that reach: those
+# nets are routed again anyway, so the flow's own limit then applies.
+if {[catch {detailed_placement -max_displacement $eco_displacement} message]} {
+    puts "eco: $message; legalizing again within the flow's limit of $max_displacement um"
+    detailed_placement -max_displacement $max_displacement
+}
 check_placement -verbose
 
 # Take up the wires of every net whose pins were added, resized or moved
@@ -99,9 +87,7 @@ write_db $build_dir/8_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/8_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/8_eco.spef
-}
+read_spef $build_dir/8_eco.spef
 set report [open $build_dir/eco.rpt w]
 puts $report "before: $before"
 puts $report "after:  [slack_line]"

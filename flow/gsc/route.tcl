@@ -7,18 +7,10 @@ source flow/repair.tcl
 read_db $build_dir/6_cts.odb
 set block [ord::get_db_block]
 
-# Read both corners and the constraints with the tree
-define_corners slow fast
-foreach lib [corner_libs slow_1p08V_125C] { read_liberty -corner slow $lib }
-foreach lib [corner_libs fast_1p32V_m40C] { read_liberty -corner fast $lib }
-set ::clock_tree_built 1
-read_sdc $func_sdc
-source $platform/setRC.tcl
-unset_case_analysis [get_ports scan_en]
-source flow/gsc/slew.tcl
-set_propagated_clock [all_clocks]
+# Read both corners and both modes' constraints with the tree
+source flow/gsc/timing.tcl
+read_timing 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 estimate_parasitics -placement
 
 # Put a diode beside every gate that a tile drives
@@ -58,18 +50,15 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose -allow_congestion
 
 # Repair on the global routes, with the forwarded outputs left out as at the tree
-set forwarded_outputs [get_ports {res_d[*] res_valid chg_code[*] chg_dir[*] chg_strobe}]
-set_false_path -to $forwarded_outputs
+leave_out_forwarded_outputs
 estimate_parasitics -global_routing
-puts "route: after global routing"
-report_worst_slack -max
-report_worst_slack -min
+puts "route: after global routing\n[scene_slacks]"
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 remove_rebuffer_chains 3
 repair_timing -setup -setup_margin $route_setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
-unset_path_exceptions -to $forwarded_outputs
+take_in_forwarded_outputs
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
@@ -101,23 +90,16 @@ write_db $build_dir/7_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/7_route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/7_route.spef
-}
+read_spef $build_dir/7_route.spef
 
 # Report timing, markers and wire
+# The forwarded outputs are left out here too; sign-off times them one corner at a time.
+leave_out_forwarded_outputs
 set report [open $build_dir/route.rpt w]
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts $report [format "%s: setup WNS %s ns, TNS %s ns, hold WNS %s ns" $corner \
-        [sta::format_time [sta::worst_slack_scene $scene max] 3] \
-        [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 3] \
-        [sta::format_time [sta::worst_slack_scene $scene min] 3]]
-}
+puts $report [scene_slacks]
+puts $report "forwarded outputs left out (timed one corner at a time)"
 puts $report "router markers after detailed routing: $markers"
 puts $report "run time [expr {[clock seconds] - $started}] s"
 close $report
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $build_dir/route_timing.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $build_dir/route_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/route_timing.rpt
+report_scenes $build_dir/route_timing.rpt
 puts [exec cat $build_dir/route.rpt]

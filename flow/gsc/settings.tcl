@@ -152,3 +152,4 @@ set rcx_rules $platform/rcx_patterns.rules
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set func_sdc constraints/gsc_func.sdc
+set shift_sdc constraints/gsc_shift.sdc

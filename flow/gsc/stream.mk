@@ -12,7 +12,9 @@ gsc_STREAM_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.g
 gsc_BLOCK_GDS := $(ECU)/6_final.gds
 
 # Metal fill keeps clear of these cells on the layers that they draw
-gsc_FILL_KEEP_CLEAR := RM_IHPSG13_* bondpad_*
+# The corner pads draw TopMetal2 with 45-degree edges, beside which the fill's
+# square corners broke TM2Fil.c (12 markers in run 9), so they are kept clear too.
+gsc_FILL_KEEP_CLEAR := RM_IHPSG13_* bondpad_* sg13g2_Corner
 
 gsc_stream_INPUTS = flow/gsc/stream.py flow/gsc/fill.py $(gsc_STREAM_LEFS) $(gsc_STREAM_GDS) $(gsc_BLOCK_GDS) \
     $(KLAYOUT_TECH) $(KLAYOUT_MAP) $(SEALRING_SCRIPT)
