@@ -66,6 +66,7 @@ class Grid:
     def __init__(self, block, net):
         self.wires = collections.defaultdict(list)
         self.vias = collections.defaultdict(list)
+        self.via_metal = collections.defaultdict(list)
         for swire in net.getSWires():
             for box in swire.getWires():
                 if box.isVia():
@@ -100,6 +101,8 @@ class Grid:
         layers = frozenset((bottom.getName(), top.getName()))
         for key in buckets(*entry[0]):
             self.vias[layers, key].append(entry)
+            for layer in layers:
+                self.via_metal[layer, key].append(entry[0])
 
     @staticmethod
     def via_layers(boxes):
@@ -112,11 +115,21 @@ class Grid:
 
     # Width across the flow
     # Take the widest shape that holds the whole segment. A segment that runs from one shape of
-    # a cell's pin into the next takes the narrowest side of the shapes at its ends.
+    # a cell's pin into the next takes the narrowest side of the shapes at its ends. A segment
+    # that lies on no wire or pin lies inside a stack of vias, whose metal is only the vias'
+    # own landing: it then takes the outline of the vias (run 9 left 1,084 of the chip's VDD
+    # segments in the ring's via stacks unmatched).
     def width(self, layer, x0, y0, x1, y1):
+        found = self.width_in(self.wires, layer, x0, y0, x1, y1)
+        if found is None:
+            found = self.width_in(self.via_metal, layer, x0, y0, x1, y1)
+        return found
+
+    @staticmethod
+    def width_in(shapes, layer, x0, y0, x1, y1):
         whole = []
         ends = []
-        for box in self.wires.get((layer, (x0 // BUCKET, y0 // BUCKET)), []):
+        for box in shapes.get((layer, (x0 // BUCKET, y0 // BUCKET)), []):
             if inside(box, x0, y0) and inside(box, x1, y1):
                 if y0 == y1 and x0 != x1:
                     whole.append(box[3] - box[1])
@@ -127,7 +140,7 @@ class Grid:
         if whole:
             return max(whole)
         for x, y in ((x0, y0), (x1, y1)):
-            for box in self.wires.get((layer, (x // BUCKET, y // BUCKET)), []):
+            for box in shapes.get((layer, (x // BUCKET, y // BUCKET)), []):
                 if inside(box, x, y):
                     ends.append(min(box[2] - box[0], box[3] - box[1]))
         return min(ends) if ends else None
