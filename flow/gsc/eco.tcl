@@ -44,6 +44,36 @@ set eco_displacement {100 50}
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
+
+# Mend the hold misses that repair leaves (RSZ-0064)
+# A delay cell goes in front of each failing cell pin whose setup slack, in
+# every scene, can take the cell's delay, in up to three rounds.
+set delay_cell sg13g2_dlygate4sd3_1
+set delay_setup_room 1.5
+set mended 0
+for {set round 1} {$round <= 3} {incr round} {
+    # Take every endpoint first: a slack query ends the paths' lifetime
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+        lappend ends [get_property $path endpoint]
+    }
+    set pins {}
+    foreach pin $ends {
+        if {[get_property $pin direction] ne "input"} continue
+        if {[get_property $pin slack_max] < $delay_setup_room} continue
+        dict set pins [get_full_name $pin] $pin
+    }
+    if {[dict size $pins] == 0} break
+    dict for {name pin} $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [[$iterm getInst] getLocation] x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        incr mended
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
+    }
+}
+puts "eco: $mended delay cells put in front of pins that hold repair left"
 set_placement_padding -global -left 1 -right 1
 # A hold buffer at a crowded pin may find no row within that reach: those
 # nets are routed again anyway, so the flow's own limit then applies.
