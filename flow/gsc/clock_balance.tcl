@@ -14,7 +14,6 @@
 namespace eval clock_balance {
     variable fanout_limit 8
     variable tree_nodes {}
-    variable per_um 0.0005
 }
 
 # The instance that drives a net, or ""
@@ -165,7 +164,6 @@ proc clock_balance::run {root_net} {
         lappend ratios [expr {max(0.0, $wire) / $distance}]
     }
     set ratios [lsort -real $ratios]
-    variable per_um
     set per_um [expr {[llength $ratios] ? [lindex $ratios [expr {[llength $ratios] / 2}]] : 0.0005}]
     puts [format "clock balance: wire delay %.5f ns per um (median of %d inputs)" $per_um [llength $ratios]]
 

@@ -220,13 +220,8 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # Hang each SRAM on the register tree
-# Each SRAM clock pin joins the register tree's net whose arrival, plus its
-# wire, comes nearest the balanced flops' target, within 400 um and the
-# fanout limit. Picked by distance alone and continued by a copy of the
-# buffers down to a leaf, one SRAM landed on the tree's root net, about
-# 1.5 ns before its flops, where the balancing had left room (run 10).
-set sram_target [clock_balance::run [$block findNet $trunk_net]]
-estimate_parasitics -placement
+# The nearest tree buffer with room below the fanout limit feeds a copy of the buffers beneath it down to
+# a leaf, placed at the SRAM's clock pin, so that the SRAM is clocked with the flops around it.
 set nodes {}
 foreach inst [$block getInsts] {
     if {![string match "clkbuf_*_${trunk_net}_regs" [$inst getName]]} continue
@@ -235,26 +230,54 @@ foreach inst [$block getInsts] {
 foreach pin $sram_clocks {
     lassign [$pin getAvgXY] found x y
     set best ""
-    set best_score 0.0
+    set best_distance 0
     foreach node $nodes {
-        set output [$node findITerm X]
-        lassign [$output getAvgXY] found node_x node_y
-        set distance [expr {double(abs($node_x - $x) + abs($node_y - $y)) / $dbu}]
-        if {$distance > 400} continue
-        set arrival [get_property [get_pins [$node getName]/X] arrival_max_rise]
-        set score [expr {abs($arrival + $clock_balance::per_um * $distance - $sram_target) + 0.0002 * $distance}]
-        if {$best eq "" || $score < $best_score} {
+        lassign [[$node findITerm X] getAvgXY] found node_x node_y
+        set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
             set best $node
-            set best_score $score
             set best_distance $distance
-            set best_arrival $arrival
         }
     }
-    if {$best eq ""} { error "cts: no register tree buffer with room within 400 um of [[$pin getInst] getName]" }
+    if {$best eq ""} { error "cts: no register tree buffer with room for [[$pin getInst] getName]" }
     set nodes [lsearch -all -inline -not -exact $nodes $best]
-    $pin connect [[$best findITerm X] getNet]
-    puts [format "cts: %s hung on %s, %.0f um away, its output at %.3f ns against a target of %.3f ns" \
-        [[$pin getInst] getName] [$best getName] $best_distance $best_arrival $sram_target]
+
+    # Follow the tree from the chosen buffer down to a leaf
+    set below {}
+    set inst $best
+    while {1} {
+        set next ""
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[string match clkbuf_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+                set next [$iterm getInst]
+                break
+            }
+        }
+        if {$next eq ""} break
+        lappend below [$next getMaster]
+        set inst $next
+    }
+
+    # Copy that chain of buffers beside the SRAM
+    set sram [[$pin getInst] getName]
+    set name clock_sram_[regsub -all {\W+} $sram _]
+    set box [[$pin getInst] getBBox]
+    set offset [expr {round($sram_halo / 2 * $dbu)}]
+    set place_y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
+    set net [[$best findITerm X] getNet]
+    set stage 0
+    foreach master $below {
+        set buffer [odb::dbInst_create $block $master ${name}_[incr stage]]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_${stage}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        $buffer setLocation $x $place_y
+        $buffer setPlacementStatus PLACED
+    }
+    $pin connect $net
+    puts [format "cts: %s hung on %s, %.0f um away, through %d buffers" $sram [$best getName] \
+        [expr {double($best_distance) / $dbu}] [llength $below]]
 }
 
 # Give each tile a branch of its own from the trunk
