@@ -1,0 +1,146 @@
+Run 10: both modes in repair, the test clock tap, arrival balancing, and a clean ``make signoff``
+=================================================================================================
+
+Run 9 left the chip with hold misses in the shift mode (-1.655 ns on the
+``ev_d`` scan inputs, -0.927 ns of removal on ``rst_n``), a flop skew of
+1.296 ns, 42 registers that sign-off's rtl check could not pair with the
+RTL, and 12 fill markers at the die corners. Run 10 first tried the fixes
+on the fixed die, from the placement of commit ``1e561ab`` (tree stage and a
+global-route probe at eight threads, three trials), and then rebuilt both
+levels from a clean clone with ``make signoff THREADS=8``.
+
+Trials at the tree stage
+------------------------
+
+The tree stage's repair timed only the functional mode, with ``scan_en``
+freed. OpenSTA in this OpenROAD (26Q2) holds several modes as scenes:
+``read_sdc -mode``, ``define_scene`` for each mode and corner, and
+``sta::set_cmd_scene`` to direct constraint commands to a mode (``set_mode``
+does not). ``flow/gsc/timing.tcl`` now sets up the four scenes for the tree,
+route and ECO stages. The forwarded outputs still read several ns wrong in
+such a session (required time 4.39 ns against 10.72 ns in a one-corner
+session, same database), so they stay out of repair and are judged one
+corner at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - After the tree (slow, placement estimate)
+     - Cause found
+   * - 1
+     - four scenes; hold repair in both modes
+     - shift hold -3.202 ns before repair, -1.116 ns after (RSZ-0064)
+     - the input domain's clock mux hung on a leaf of the register tree:
+       in shift its flops were clocked 4.4 ns after the pin, against 1.4
+       ns for ``ev_clk`` in the functional mode, and the delay cells that
+       hold needed ate the functional setup of the event inputs (0.545 ns
+       left)
+   * - 2
+     - the mux takes ``clk`` from the nearest trunk buffer, after the tree
+       is built (taken before, it gave the trunk net a tree of its own);
+       arrival balancing of clock gates and leaf buffers
+     - shift hold +0.013 ns; global-route estimate: setup -1.154 ns, hold
+       -0.143 ns
+     - a ``buf_2`` repeater (0.435 ns) in the launch branch of the worst
+       path, and the balancing counted flops twice where it had hung one
+       leaf under another
+   * - 3
+     - clock-wire repeaters ``buf_8`` or stronger; each unit's flops
+       counted once; a third balancing round after the repeaters
+     - setup -0.059 ns, hold -0.072 ns fast; global-route estimate: setup
+       -1.071 ns, hold -0.103 ns; repair at global route to -0.725 ns
+     - the worst path, ``u_comp`` to ``u_xform.input_value``, has 9.6 ns of
+       logic at slow, so 0.53 ns of skew between two gated branches breaks
+       it
+
+Flop clock arrivals at slow (placement estimate, own probe on the tree
+stage's database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Flops behind clock gates (2,853)
+     - Other flops on the register tree
+   * - 1
+     - 2.775 to 5.821 ns, median 4.004, 90% below 4.892
+     - 4.598 to 5.018 ns (272 free-running)
+   * - 3
+     - median 4.001, 90% below 4.333, at most 5.482; the earliest tenth
+       (2.61 to 2.65 ns) is the input domain
+     - 3.796 to 4.461 ns (971)
+
+The balancing (``flow/gsc/clock_balance.tcl``) measures each clock gate's
+and each leaf buffer's flops, and moves its clock input to the register
+tree's net whose arrival, plus a wire delay calibrated from the present
+inputs, brings the flops' mean arrival nearest the median of all flops,
+within 250 um and the fanout limit of 8. Buffers left without loads are
+removed.
+
+Synthesis
+---------
+
+- Sign-off's rtl check failed 42 registers in run 9. The two flops of the
+  final netlist without a partner, ``_24179_`` and ``_24180_``, were state
+  bits that Yosys's FSM recoding added to ``u_dropt.out_kind``; every
+  register that failed lies downstream of them. Synthesis now keeps the
+  RTL's state encoding (``-nofsm``). The tile has no state machine that
+  Yosys extracts, and its netlist is unchanged (compared line by line).
+- At the chip, adders take a Sklansky prefix carry (Yosys's
+  ``+/choices/sklansky.v``). With no wires at slow, the worst path into
+  ``u_xform.input_value`` fell from 8.06 to 7.12 ns, for 0.2% more cell
+  area (334,309 to 334,937 um2). Han-Carlson gave 335,332 um2 and was not
+  timed.
+
+Other fixes
+-----------
+
+- Fill keeps clear of the corner pads, whose 45-degree TopMetal2 edges
+  broke TM2Fil.c beside the fill's square corners (12 markers in run 9).
+- The ECO stage legalizes again within the flow's limit when a hold
+  buffer finds no row within 100 um (DPL-0036 on run 9's database).
+- The current density check gave 1,084 of run 9's VDD segments no width:
+  they lie in the core ring's via stacks, where the metal is only the vias'
+  landing. Such segments now take the vias' outline; on run 9 every layer
+  is then within its limit (worst Metal3 42.0% of 2 mA/um, VSS).
+
+Clean build
+-----------
+
+``make signoff THREADS=8`` ran in a fresh clone of commit ``9ee8fd8``, with
+an empty build folder. It rebuilt the tile (518 s) and took the chip from
+synthesis through routing in 69 minutes, 43 of them in the route stage. The
+run was stopped as the ECO stage began, since the ECO of that commit could
+not mend the hold misses that repair had left at global route (RSZ-0064);
+the clone was moved to commit ``71e2ae2`` (the ECO stage with delay cells,
+the current density check's via stacks; the tree stage reverted to that of
+``9ee8fd8``, so that no earlier stage ran again) and ``make signoff
+THREADS=8`` was started again, which ran the ECO, finish and stream stages
+and the whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures (slow unless named)
+   * - synthesis
+     - 16,429 cells, 334,937 um2 (15,492 logic cells, 3,883 flops, 935
+       buffers)
+   * - placement
+     - core WNS -0.064 ns, TNS -0.113 ns (ideal clocks); utilization 58.7%
+       with the tiles by outline; 4 chains of 1,829, 1,829, 1,829 and 1,828
+   * - tree
+     - func setup -0.261 ns, hold -0.118 ns fast; shift hold -0.055 ns slow;
+       balancing: flops on the register tree 3.351 to 4.804 ns before the
+       first round, 3.344 to 4.994 ns after the repeaters (target 4.144 ns)
+   * - global route
+     - no overflow; before repair setup -1.066 ns, hold -0.426 ns; after
+       repair setup -0.217 ns, hold -0.428 ns (RSZ-0064 on
+       ``core_chg_code[4]_reg/SCD``)
+   * - detailed route
+     - 0 router markers; extracted: func setup +0.247 ns slow, hold +0.011
+       ns slow and -0.042 ns fast; shift hold -0.142 ns slow (``ev_d[3]`` to
+       ``u_comp.odd_wide[25]_reg``), -0.042 ns fast; forwarded outputs left
+       out
