@@ -47,9 +47,12 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Mend the hold misses that repair leaves (RSZ-0064)
 # A delay cell goes in front of each failing cell pin whose setup slack, in
-# every scene, can take the cell's delay, in up to three rounds.
-set delay_cell sg13g2_dlygate4sd3_1
-set delay_setup_room 1.5
+# every scene, can take the cell's delay, in up to three rounds: a
+# dlygate4sd3_1 (up to 0.93 ns at slow) where 1.5 ns is free, else a buf_1
+# where 0.4 ns is. In run 10 the ECO's repair left -0.123 ns of shift hold
+# on the scan input into u_comp.odd_wide[25], whose functional setup had
+# only 0.71 ns to spare.
+set delay_cells {sg13g2_dlygate4sd3_1 1.5 sg13g2_buf_1 0.4}
 set mended 0
 for {set round 1} {$round <= 3} {incr round} {
     # Take every endpoint first: a slack query ends the paths' lifetime
@@ -60,17 +63,24 @@ for {set round 1} {$round <= 3} {incr round} {
     set pins {}
     foreach pin $ends {
         if {[get_property $pin direction] ne "input"} continue
-        if {[get_property $pin slack_max] < $delay_setup_room} continue
-        dict set pins [get_full_name $pin] $pin
+        set room [get_property $pin slack_max]
+        foreach {cell needed} $delay_cells {
+            if {$room >= $needed} {
+                dict set pins [get_full_name $pin] [list $pin $cell]
+                break
+            }
+        }
     }
     if {[dict size $pins] == 0} break
-    dict for {name pin} $pins {
+    dict for {name item} $pins {
+        lassign $item pin cell
         set iterm [sta::sta_to_db_pin $pin]
         lassign [[$iterm getInst] getLocation] x y
         set dbu [[ord::get_db_block] getDbUnitsPerMicron]
         incr mended
-        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
+        puts "eco: $cell in front of $name"
     }
 }
 puts "eco: $mended delay cells put in front of pins that hold repair left"
