@@ -337,14 +337,25 @@ SRAM clock pins are balanced with the flops around them, because a pad-side
 register on a short branch that meets a late SRAM output is the main hold
 exposure. Each tile's clock pin is driven its own insertion delay early.
 
-The trunk is six ``sg13g2_buf_16`` about 250 um apart, north through the west
-gutter, east through the logic band and along the spine. At its end the
-register tree starts, with leaves of at most eight sinks, and a separate
-strong buffer drives one buffer beside each tile's clock pin, so that a tile
-pin sees the trunk, two buffers and the spine wire. Each SRAM is fed by a copy
-of the register tree's buffers below the nearest tree buffer with room, down
-to a leaf's depth. Tree buffers and clock gates are placed at the centre of
-their loads, because the tree builder's branch points fall on the macros.
+The trunk is ``sg13g2_buf_16`` cells about 250 um apart (seven on the fixed
+die), north through the west gutter, east through the logic band and along
+the spine. At its end the register tree starts, with leaves of at most eight
+sinks, and a separate strong buffer drives one buffer beside each tile's clock
+pin, so that a tile pin sees the trunk, two buffers and the spine wire. Tree
+buffers and clock gates are placed at the centre of their loads, because the
+tree builder's branch points fall on the macros, and clock wires over 300 um
+get ``buf_8`` or stronger repeaters. The tree builder balances levels, not
+arrivals, and each clock gate adds its own delay and small tree, so the flow
+then moves the clock input of each clock gate and each leaf buffer to the
+register tree's net that brings its flops nearest the median arrival. Each
+SRAM joins the nearest tree buffer with room, through a copy of the buffers
+below it down to a leaf's depth (run 10 showed that this can land an SRAM on
+the root net; an arrival-based choice is the planned change).
+
+In ``shift`` the clock mux of the ``ev_clk`` domain takes ``clk`` from the
+trunk buffer nearest to it, so that the domain is clocked about as early in
+test as from ``ev_clk`` in function, and the event inputs' tester hold of
+1 ns needs no delay that the functional setup cannot spare.
 
 The event inputs arrive 1.0 ns to 5.0 ns after ``ev_clk`` at its pin. With the
 capture flops at the west pads and a shallow ``ev_clk`` tree, the hold margin
