@@ -17,7 +17,9 @@ proc area {master} {
 }
 
 # Count the hold buffers that the repair logs report
-# repair_timing -hold ends each round with RSZ-0032, the number of buffers it inserted.
+# repair_timing -hold ends each round with RSZ-0032, the number of buffers it
+# inserted, and the chip's ECO stage reports the delay cells that it puts in
+# front of the pins that repair left ("eco: N delay cells").
 proc logged_hold_buffers {logs} {
     set total 0
     foreach path $logs {
@@ -25,6 +27,7 @@ proc logged_hold_buffers {logs} {
         set file [open $path]
         foreach line [split [read $file] \n] {
             if {[regexp {RSZ-0032\] Inserted (\d+) hold buffers} $line -> count]} { incr total $count }
+            if {[regexp {^eco: (\d+) delay cells put in front} $line -> count]} { incr total $count }
         }
         close $file
     }
@@ -41,9 +44,10 @@ proc measure_level {path logs limit} {
     puts "hold_area: $level from $path"
 
     # Sort the standard cells
-    # The resizer names each hold buffer hold<N> and its net net<N>. Setup repair uses
-    # rebuffer, split and fanout, the tree clkbuf, delaybuf and clkload, so the name alone
-    # separates them. A hold-named cell on a clock net is left out as part of the tree.
+    # The resizer names each hold buffer hold<N> and its net net<N>, and the chip's ECO
+    # stage its delay cells eco_hold_<N>. Setup repair uses rebuffer, split and fanout, the
+    # tree clkbuf, delaybuf and clkload, so the name alone separates them. A hold-named
+    # cell on a clock net is left out as part of the tree.
     set cells 0.0
     set hold {count 0 area 0.0}
     set clock_side 0
@@ -52,7 +56,7 @@ proc measure_level {path logs limit} {
         if {![string match CORE* [$master getType]] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
         set cells [expr {$cells + [area $master]}]
         set name [lindex [split [$inst getName] ./] end]
-        if {![regexp {^hold\d+$} $name]} continue
+        if {![regexp {^(eco_)?hold_?\d+$} $name]} continue
         if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
             error "[$inst getName] is named as a hold buffer but is a [$master getName]"
         }
