@@ -104,8 +104,20 @@ figure. The records beside this table give cause and fix.
      - 12 (sign-off drc), 0 (router)
      - 483,224
 
+   * - 10
+     - ``ecu``, ``gsc``
+     - clean ``make signoff``: both levels rebuilt, ECO, fill, GDS, full
+       sign-off of both
+     - -0.256 (sign-off)
+     - -0.256
+     - 0.022 fast (sign-off)
+     - 0
+     - 0 (sign-off drc), 0 (router)
+     - 492,858
+
 Records: ``r01_first_synthesis.rst``, ``r02_tile_height.rst``,
 ``r03_chip_placement.rst``, ``r04_bench_latency.rst``,
 ``r05_chip_congestion.rst``, ``r06_tile_route.rst``, ``r07_tile_scan.rst``,
-``r08_chip_scan_and_tree.rst``, ``r09_chip_route.rst``. Short excerpts of the sign-off
+``r08_chip_scan_and_tree.rst``, ``r09_chip_route.rst``,
+``r10_chip_closure.rst``. Short excerpts of the sign-off
 reports are in ``excerpts/``.

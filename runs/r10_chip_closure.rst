@@ -144,3 +144,77 @@ and the whole sign-off.
        ns slow and -0.042 ns fast; shift hold -0.142 ns slow (``ev_d[3]`` to
        ``u_comp.odd_wide[25]_reg``), -0.042 ns fast; forwarded outputs left
        out
+
+ECO, finish and sign-off
+------------------------
+
+The ECO stage of commit ``09b7662`` (after one of commit ``71e2ae2`` whose
+dlygate4sd3_1 did not fit the last miss, stopped before its stream) read the
+routed database and its extraction: setup sizing found nothing; hold repair
+inserted 2 buffers and again stopped with RSZ-0064; the mending put a
+dlygate4sd3_1 in front of ``core_chg_code[4]_reg/SCD`` and a buf_1 in front
+of ``u_comp.odd_wide[25]_reg/SCD`` (functional setup room 0.71 ns). The
+hold buffers found no row within 100 um (DPL-0036) and were legalized within
+the flow's limit; 774 nets were routed again, 0 router markers, 25 minutes.
+Extracted by the flow: func setup +0.377 ns, hold +0.031 ns fast; shift hold
++0.046 ns.
+
+``signoff run`` (``-j 8``, 2,909 s): SIGNOFF FAIL, 23 checks pass, among them
+lvs, drc (0 markers; the corner-pad keep-out of the fill holds), rtl's own
+items (the state encoding holds), equiv, gatesim, mutants, bench, coverage,
+crossings, antenna, ir (0.52%), power (66.2 mW). What fails:
+
+- setup -0.256 ns on one endpoint (``u_cfg.order_head[1]`` to
+  ``dcfg_rdata[2]``), which the flow's extraction read at +0.377 ns: sign-off
+  extracts each corner, and its slow corner has 307.9 pF of wire against
+  241.9 pF at fast; on this path its loads were 9 to 11% above the flow's
+  (118.2 fF against 106.1 fF on the launching flop), 0.69 ns in all. The
+  flow extracts with the platform's one model, so its ECO needs a setup
+  margin of that size on long paths.
+- port skew in the shift mode: 1.603 ns against 1.2 ns. Tapped off the
+  trunk's first buffer, the input domain's 642 flops are clocked at 1.93 ns,
+  and sign-off holds every flop that a port reaches (in shift, through the
+  chains, all 3,883) within 1.2 ns of their mean (3.53 ns). The tap that
+  mended the event inputs' hold broke this.
+- electrical: two SRAM input pins over their own 0.595 ns slew limit, 12
+  ``A_DOUT`` pins of ``u_cmat`` over their 64 fF load limit (up to 79.2 fF),
+  and the root of ``u_comp``'s product_clk tree driving 16 loads.
+- routing top_layer, a ``tool:`` item, the same 56 port pins on the pads'
+  TopMetal2 with signoff 1.6d.
+- rtl, drc and slack also name pending rows of run 9 (hold, removal,
+  output setup, the fill markers, the rtl registers) that nothing fails
+  under any more.
+
+Own measurements (``make signoff``): scan flush 4 of 4 chains, IR 0.47% at
+worst, current density 44 of 44, pinout 141 of 141, utilization 61.0% (tiles
+by outline), four-state check pass; clock report and flat timing miss (below);
+the hold-area check refuses the chip's count (888 hold-named cells, 422 in
+the repair logs' RSZ-0032 lines; this OpenROAD's hold repair reports fewer
+buffers than it names), and a direct count gives 890 cells, 2.97%.
+
+Clock report (flat, slow): flops 2.942 to 4.823 ns, 1.882 ns of skew; SRAM
+pins 2.617 to 4.560 ns. The balancing narrowed the chip's own register tree,
+but the flat figure spans the tiles' flops (early: each tile pin is driven
+ahead of the chip's flops by about the tile's own insertion delay, and the
+tile adds less), the late clock gates that found no earlier net within 250
+um, and ``u_ring``'s SRAM on the root net.
+
+Time of ``make signoff`` at 8 threads: 4,160 s from an empty build folder
+through routing, then 5,412 s for the ECO (1,500 s), finish and stream
+(189 s), the tile's sign-off (396 s), the chip's (2,909 s) and the
+measurements (about 400 s). A middle part (1,674 s, the ECO of ``71e2ae2``
+and part of its stream) was stopped and its results discarded.
+
+Open after run 10
+-----------------
+
+- Setup margin in the ECO for the extraction difference.
+- Port skew in shift, electrical: the ECO stage of commit ``58a058a`` moves
+  the test clock's tap by arrival (to the trunk's end, predicted 3.32 ns
+  against the other flops' 3.91 ns), splits clock nets over the fanout limit
+  and runs repair_design; it was started on run 10's routed database as run
+  11.
+- SRAM clock pins by arrival: a trial on the fixed die's placement (commit
+  ``9c00631``, reverted so that the committed tree stage is run 10's) put
+  the three SRAM pins at 3.824, 3.876 and 4.194 ns against a target of
+  3.838 ns.

@@ -12,66 +12,70 @@ OpenROAD Tcl flow.
 
 ![Routed chip: pad ring, six tiles in the east column, u_seg, u_cmat and u_ring in the west column](doc/images/gsc_routed.png)
 
-The picture is the routed chip of run 9 (`make picture`).
+The picture is the routed chip of run 10 (`make picture`, drawn from run 10's
+final database).
 
 ## Status
 
-The design is not signed off. The tile is signed off (SIGNOFF PASS, run 7).
-The chip has been taken once through scan, its clock tree, routing, fill and
-a GDS with its seal ring (run 9), and `signoff run` has judged it. The
-remaining misses are listed in `signoff/pending`, with their figures, and in
-the table below.
+The design is not signed off. The tile is signed off (SIGNOFF PASS, runs 7
+and 10). The chip was rebuilt from a clean clone by `make signoff` in run 10,
+on the fixed die, and `signoff run` judged it SIGNOFF FAIL: 23 checks pass,
+and what remains is one setup endpoint (-0.256 ns), the shift mode's port
+skew (1.603 ns against 1.2 ns), SRAM pin and clock fanout limits, a `tool:`
+item and the record, each in `signoff/pending`. Four failing checks (rtl,
+drc, slack, clocks) also name pending rows of run 9 that nothing fails under
+any more; those rows are removed in this commit.
 
 | Item | State |
 | --- | --- |
 | Specification, interface specification with pin numbers, review record | written (`doc/`) |
-| RTL, 12 units and the tile, `N_ECU` = 6 | frozen (see below) |
+| RTL, 12 units and the tile, `N_ECU` = 6 | frozen at `1b2cbec` (see below) |
 | Testbench and reference model, 11 runs | all pass at both levels, also at gate level |
-| Tile: scan, tree, routing, fill, GDS, views per corner | done, SIGNOFF PASS (run 7) |
-| Chip: scan (4 chains of 1,829 to 1,831 flops), trunk and tree | done (run 8) |
-| Chip: routing, fill cells, seal ring, metal and active fill, GDS | done, 0 router markers (run 9) |
-| Chip `signoff run`, both modes | SIGNOFF FAIL on run 9: 24 checks pass (lvs, gatesim, mutants, bench, coverage, crossings, ir at 0.58%, power 66.4 mW among them); slack, electrical, drc (12 fill markers), rtl, routing (a `tool:` item) and record are open, and equiv passes with the committed configuration |
-| Chip ECO stage | written; run 9 was finished without it (see `runs/r09_chip_route.rst`) |
+| Tile: scan, tree, routing, fill, GDS, views per corner | SIGNOFF PASS (run 7, and again from the clean build of run 10) |
+| Chip: scan (4 chains of 1,828 to 1,829 flops), trunk, tree with arrival balancing | done (run 10) |
+| Chip: routing, ECO, fill cells, seal ring, metal and active fill, GDS | done, 0 router markers, no global-route overflow (run 10) |
+| Chip `signoff run`, both modes | SIGNOFF FAIL on run 10: 23 checks pass (lvs, drc, rtl's own items, equiv, gatesim, mutants, bench, coverage, crossings, antenna, ir at 0.52%, power 66.2 mW among them); open: setup -0.256 ns on one endpoint, shift port skew 1.603 ns, electrical (SRAM pin slew and capacitance, one clock buffer's fanout of 16), routing top_layer (a `tool:` item) and record |
+| `make signoff`, end to end from a clean clone | run 10: 2 h 40 min of build, sign-off and measurements at 8 threads, in two parts (see `runs/r10_chip_closure.rst`) |
 | Own measurements | see the table below; each fails on its bad case in `make test` |
-| `make signoff`, end to end from a clean checkout | written, not yet run end to end |
 
 
 ## Targets and measured figures
 
-Tile figures come from run 7 (the full `signoff run signoff/ecu.toml` at
-commit `5dd01a5`). Chip figures come from run 9: the chip placed by the
-flow of commit `5dd01a5`, given its tree and routed by that of commit
-`7cee9f5`, with fill cells and the stream from commit `3acdaf7`, judged by
-`signoff run` and the own measurements on its final layout (see
-`runs/r09_chip_route.rst` for what differs from the flow of the latest
-commit). Timing is sign-off's, from extracted parasitics, with 5% OCV and
-0.3 ns setup uncertainty, unless marked as the flat own measurement.
+Tile figures come from run 10's clean build, whose tile is the same as run
+7's (same netlist; sign-off's figures equal). Chip figures come from run 10:
+a clean clone of commit `9ee8fd8` built the chip through routing, and the
+ECO, finish and stream stages of commit `09b7662` (whose earlier stages are
+unchanged) finished it; `signoff run` and the own measurements judged that
+final layout. Timing is sign-off's, from extracted parasitics, with 5% OCV
+and 0.3 ns setup uncertainty, unless marked as the flat own measurement.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Event interval | 32 cycles | 32 | bench `workload` |
 | Latency, last word to record | 136 cycles | 128 | bench `workload` |
 | Events dropped in the workload | 0 | 0 | bench `workload` |
-| Cells, all levels | about 31,000 | 33,518 at synthesis (15,524 + 6 x 2,999) | run 1, run 5 |
-| Tile setup and hold (sign-off) | 0 | +0.386 ns, +0.078 ns | run 7 |
-| Tile power (workload) | | 3.65 mW a tile | run 7 |
-| Chip setup, slow (sign-off) | 0 | -2.190 ns on the enable of `u_comp.u_beat_gate`, 22 of 8,520 endpoints | run 9 |
-| Chip hold, all corners and modes (sign-off) | 0 | func -0.014 ns slow, -0.123 ns typical, -0.139 ns fast; shift -1.655 ns slow, -0.716 ns typical, -0.174 ns fast on the `ev_d` scan inputs; shift removal -0.927 ns slow on `rst_n` | run 9 |
-| Flat timing across both levels (own) | 0 | setup -2.190 ns (the same gate enable), hold -0.139 ns func fast, -1.655 ns shift slow (`ev_d` scan inputs); every path into, inside and out of the tiles passes | run 9 |
-| Forwarded outputs | 3.5 ns setup, 1.0 ns hold at the board | results pass; charge outputs -1.295 ns setup at slow | run 9 |
-| Insertion delay, flops (own, flat) | 3.5 ns | 2.637 to 3.933 ns slow, 1.122 to 1.829 ns fast | run 9 |
-| Insertion delay, SRAM clock pins | 3.5 ns | 2.644 to 3.441 ns slow | run 9 |
-| Skew, flops | 0.6 ns | 1.296 ns slow, 0.707 ns fast | run 9 |
-| Skew, SRAM clock pins | 0.6 ns | 0.797 ns slow, 0.427 ns fast | run 9 |
-| Static IR drop, tile plus chip at its pins (own) | 3% | 0.45% at worst | run 9 |
-| DC current density (own) | DCCURRENTDENSITY | tile within limits (Metal1 9.7%); chip: the supply wires within limits, but 1,084 of the solver's segments match no wire, so the check misses | run 7, run 9 |
-| Hold-buffer area (own) | 8% of cell area | tile 3.33%; chip not measured (run 9's repair logs were overwritten) | run 7 |
-| Utilization (own) | 53% | 59.8% with tiles by cells and bank, 68.2% by outline, on the first-pass core | run 9 |
-| Pinout against the interface specification (own) | 80 pins | 141 items pass | run 9 |
-| Scan chains | 4, within 5% | 1,831, 1,831, 1,831, 1,829 (0.11%) | run 8 |
-| Scan flush (own) | every chain | tile 572 of 572; chip 4 of 4 chains on the routed netlist (261 s) | run 7, run 9 |
-| Router DRC markers | 0 | tile 0, chip 0 | run 7, run 9 |
-| Global-route overflow | 0 | 0 | run 9 |
+| Cells, all levels | about 31,000 | 33,482 (sign-off's count over both levels; the chip 16,485 at synthesis) | run 10 |
+| Tile setup and hold (sign-off) | 0 | +0.386 ns, +0.078 ns | run 10 |
+| Tile power (workload) | | 3.65 mW a tile | run 10 |
+| Chip setup, slow (sign-off) | 0 | -0.256 ns, 1 of 8,514 endpoints (`u_cfg.order_head[1]` to `dcfg_rdata[2]`); shift +3.805 ns | run 10 |
+| Chip hold, all corners and modes (sign-off) | 0 | func +0.022 ns fast, +0.158 ns slow; shift +0.022 ns fast, +0.052 ns slow | run 10 |
+| Flat timing across both levels (own) | 0 | setup -0.256 ns (the same endpoint); every path into, inside and out of the tiles passes | run 10 |
+| Forwarded outputs | 3.5 ns setup, 1.0 ns hold at the board | pass at every corner | run 10 |
+| Port skew, shift (sign-off) | 1.2 ns | 1.603 ns: the input domain's flops at 1.929 ns against a mean of 3.532 ns | run 10 |
+| Insertion delay, flops (own, flat) | 3.5 ns | 2.942 to 4.823 ns slow, 1.245 to 2.011 ns fast | run 10 |
+| Insertion delay, SRAM clock pins | 3.5 ns | 2.617 to 4.560 ns slow, 1.109 to 1.877 ns fast | run 10 |
+| Skew, flops | 0.6 ns | 1.882 ns slow, 0.765 ns fast | run 10 |
+| Skew, SRAM clock pins | 0.6 ns | 1.943 ns slow, 0.768 ns fast | run 10 |
+| Static IR drop, tile plus chip at its pins (own) | 3% | 0.47% at worst (VSS, 5.6 mV) | run 10 |
+| DC current density (own) | DCCURRENTDENSITY | 44 of 44 layers and nets within their limits, both levels | run 10 |
+| Hold-buffer area (own) | 8% of cell area | tile 3.33%; chip: the check refuses its count (888 hold-named cells against 422 that the repair logs report); counted directly, 890 cells and 14,617 um2, 2.97% | run 10 |
+| Utilization (own) | 53% | 61.0% with the tiles by outline, 53.5% with each tile by its cells and bank | run 10 |
+| Pinout against the interface specification (own) | 80 pins | 141 items pass | run 10 |
+| Scan chains | 4, within 5% | 1,829, 1,829, 1,829, 1,828 (0.05%) | run 10 |
+| Scan flush (own) | every chain | tile 572 of 572; chip 4 of 4 chains on the routed netlist (191 s) | run 10 |
+| Router DRC markers, sign-off DRC | 0 | tile 0, chip 0 | run 10 |
+| Global-route overflow | 0 | 0 | run 10 |
+| Power (workload, typical) | | 66.2 mW (pads 28.2 mW, SRAMs 25.3 mW) | run 10 |
 
 
 ## RTL freeze and die
@@ -79,16 +83,16 @@ commit). Timing is sign-off's, from extracted parasitics, with 5% OCV and
 The RTL is frozen at commit `1b2cbec` (two delay cells in each forwarded
 clock, from run 8's one-corner check of the output eye). Any later RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit.
+commit. Run 10 changed synthesis, not the RTL: state machines keep the RTL's
+encoding, and the chip's adders take a prefix carry.
 
 The die is fixed at 2,427 um square (5.89 mm2) with a core of 1,751.5 x
-1,746.4 um (3.06 mm2). At RTL freeze the routed chip of run 9 has 483,224
+1,746.4 um (3.06 mm2). At RTL freeze the routed chip of run 9 had 483,224
 um2 of chip cells, 394,109 um2 of SRAM and six tiles of 125,027 um2 (cells
 and bank), which need a 1,752 um core at 53%, above the pad ring's 1,565 um
-and the macro row's 1,649 um. The first pass (runs 8 and 9) was drawn on the
-earlier 1,651.2 x 1,648.1 um core in a 2,327 um die, at 59.8%. The fixed die
-was placed once (global route without overflow, core WNS -0.150 ns at
-placement) and passes the floorplan check; it is not yet routed.
+and the macro row's 1,649 um. Run 10 is the first chip routed on the fixed
+die: 492,858 um2 of chip cells, 61.0% with the tiles by outline and 53.5%
+with each tile by its cells and bank.
 
 
 ## Using the repository
@@ -109,12 +113,16 @@ must refuse, `signoff run --early` on the placed tile and the synthesized
 chip, the floorplan check of the placed chip with its bad case and the
 pinout of the placed chip, and ends with a count of passed and failed tests.
 CI runs it through `.ci/run`. A trial of `.ci/run` in a clean clone of commit
-`df06576`, with an empty HOME, gave 23 passed and 0 failed in about 31
-minutes.
+`9c00631`, with an empty HOME, gave 23 passed and 0 failed in 27 minutes;
+the later commits change the ECO stage, the hold-area script (whose bad case
+was run by hand) and documents.
 
 `make signoff` rebuilds both levels from the sources to GDS, runs `signoff
 run` on the tile and then on the chip, and runs the own measurements; it
 writes a summary with each step's time and verdict to `build/signoff_all.txt`.
+In run 10 it took 4,160 s from an empty build folder through the chip's
+routing and 5,412 s for the ECO, finish, stream, both sign-offs and the
+measurements, at 8 threads (`runs/r10_chip_closure.rst`).
 
 | Target | Result |
 | --- | --- |
