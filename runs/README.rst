@@ -115,9 +115,20 @@ figure. The records beside this table give cause and fix.
      - 0 (sign-off drc), 0 (router)
      - 492,858
 
+   * - 11
+     - ``gsc``
+     - ECO with clock mending on run 10's routed database: stopped in its
+       incremental global route after 70 minutes
+     - 
+     - 
+     - -0.505 (before routing)
+     - 
+     - 
+     - 
+
 Records: ``r01_first_synthesis.rst``, ``r02_tile_height.rst``,
 ``r03_chip_placement.rst``, ``r04_bench_latency.rst``,
 ``r05_chip_congestion.rst``, ``r06_tile_route.rst``, ``r07_tile_scan.rst``,
 ``r08_chip_scan_and_tree.rst``, ``r09_chip_route.rst``,
-``r10_chip_closure.rst``. Short excerpts of the sign-off
+``r10_chip_closure.rst`` (runs 10 and 11). Short excerpts of the sign-off
 reports are in ``excerpts/``.

@@ -205,16 +205,37 @@ through routing, then 5,412 s for the ECO (1,500 s), finish and stream
 measurements (about 400 s). A middle part (1,674 s, the ECO of ``71e2ae2``
 and part of its stream) was stopped and its results discarded.
 
-Open after run 10
------------------
+Run 11: clock mending in the ECO, stopped
+------------------------------------------
 
-- Setup margin in the ECO for the extraction difference.
-- Port skew in shift, electrical: the ECO stage of commit ``58a058a`` moves
-  the test clock's tap by arrival (to the trunk's end, predicted 3.32 ns
-  against the other flops' 3.91 ns), splits clock nets over the fanout limit
-  and runs repair_design; it was started on run 10's routed database as run
-  11.
+Commit ``58a058a`` gave the ECO stage a clock step: move the test clock's
+tap to the trunk net that puts the input domain 0.5 ns before the other
+flops (it chose ``clock_trunk_7_net``, predicted 3.318 ns against 3.912
+ns), split clock nets over the fanout limit (``product_clk``'s root, 16
+loads, into two ``buf_16``), buffer the new long clock wire, and run
+repair_design before the timing repair. On a copy of run 10's routed
+database, at 6 threads: hold repair inserted 110 buffers for the input
+domain, now clocked later in shift (-0.883 ns before repair, -0.505 ns
+after, RSZ-0064), and the mending three buf_1; 13 of the new repeaters and
+hold buffers found no row within 100 um (DPL-0036) and were legalized within
+the flow's limit; 1,848 nets were to be routed again. The incremental
+global route then ran for 70 minutes on one thread, disabling the
+non-default rules of clock nets for congestion (GRT-0273), without
+finishing, and the run was stopped. Commit ``14cb0d1`` takes the step out
+again, so that the committed ECO stage is run 10's.
+
+Open after runs 10 and 11
+-------------------------
+
+- A setup margin in the ECO for the extraction difference (about 10% of
+  wire capacitance at slow).
+- The test clock's tap and the product_clk fanout belong at the tree stage,
+  where the tree and routing are built around them; run 11 shows that an ECO
+  on the routed chip does not converge with them. SRAM pins over their own
+  limits need repair_design with the SRAMs' limits before routing.
 - SRAM clock pins by arrival: a trial on the fixed die's placement (commit
   ``9c00631``, reverted so that the committed tree stage is run 10's) put
   the three SRAM pins at 3.824, 3.876 and 4.194 ns against a target of
   3.838 ns.
+- The hold-area script's cross-check against RSZ-0032 does not hold for this
+  OpenROAD's hold repair; it needs another way to tie cells to the repair.
