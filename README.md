@@ -24,7 +24,10 @@ and what remains is one setup endpoint (-0.256 ns), the shift mode's port
 skew (1.603 ns against 1.2 ns), SRAM pin and clock fanout limits, a `tool:`
 item and the record, each in `signoff/pending`. Four failing checks (rtl,
 drc, slack, clocks) also name pending rows of run 9 that nothing fails under
-any more; those rows are removed. An ECO that mended the clock tree on run
+any more; those rows are removed. A re-run of slack, clocks, electrical and
+record on run 10's layout with the new list (`--only`, so SIGNOFF PARTIAL)
+reads each of the four OPEN, with every miss under its row. An ECO that
+mended the clock tree on run
 10's routed database (run 11) did not finish its global route and was
 stopped; the committed flow rebuilds run 10.
 
@@ -36,7 +39,7 @@ stopped; the committed flow rebuilds run 10.
 | Tile: scan, tree, routing, fill, GDS, views per corner | SIGNOFF PASS (run 7, and again from the clean build of run 10) |
 | Chip: scan (4 chains of 1,828 to 1,829 flops), trunk, tree with arrival balancing | done (run 10) |
 | Chip: routing, ECO, fill cells, seal ring, metal and active fill, GDS | done, 0 router markers, no global-route overflow (run 10) |
-| Chip `signoff run`, both modes | SIGNOFF FAIL on run 10: 23 checks pass (lvs, drc, rtl's own items, equiv, gatesim, mutants, bench, coverage, crossings, antenna, ir at 0.52%, power 66.2 mW among them); open: setup -0.256 ns on one endpoint, shift port skew 1.603 ns, electrical (SRAM pin slew and capacitance, one clock buffer's fanout of 16), routing top_layer (a `tool:` item) and record |
+| Chip `signoff run`, both modes | SIGNOFF FAIL on run 10: 23 checks pass (lvs, equiv, gatesim, mutants, bench, coverage, crossings, antenna, ir at 0.52%, power 66.2 mW among them); drc (0 markers) and rtl pass every item of their own and failed only on run 9's pending rows, now removed; open: setup -0.256 ns on one endpoint, shift port skew 1.603 ns, electrical (SRAM pin slew and capacitance, one clock buffer's fanout of 16), routing top_layer (a `tool:` item) and record |
 | Chip ECO with clock mending (test clock tap, fanout split, repair_design) | run 11: stopped after 70 minutes of incremental global route; taken out of the flow |
 | `make signoff`, end to end from a clean clone | run 10: 2 h 40 min of build, sign-off and measurements at 8 threads, in two parts (see `runs/r10_chip_closure.rst`) |
 | Own measurements | see the table below; each fails on its bad case in `make test` |
