@@ -90,8 +90,9 @@ First review
      - medium
      - ``REQUEST_ERRORS`` and the ``N_ECU`` register. ``scan_en`` is timed in
        the ``shift`` mode, so capture is timed at 40 ns
-     - ``errors``; shift mode timed by sign-off in run 9, with its hold
-       misses on the scan inputs listed as open
+     - ``errors``; shift mode timed by sign-off in runs 9 and 10: run 9's
+       hold misses on the scan inputs are met in run 10 (+0.022 ns fast,
+       +0.052 ns slow), and its port skew (1.603 ns) is listed as open
    * - DR-11
      - A 175 um tile gives a logic band of 86,795 um2 for 62,160 um2 of cells,
        78-86% after scan and hold buffers
@@ -116,8 +117,8 @@ First review
      - A tile drop of 3% plus a chip drop of 3% gives 6% at a far tile
      - high
      - 1% in the tile and 2% at the chip level, summed by a project script
-     - both levels' IR-drop checks and the summed drop, 0.45% at worst
-       (run 9)
+     - both levels' IR-drop checks and the summed drop, 0.45% at worst in
+       run 9 and 0.47% in run 10
 
 The first review also noted, without a full failing case, that every result
 record needs a header word because the result bus has no frame pin, that the
