@@ -228,7 +228,10 @@ Open after runs 10 and 11
 -------------------------
 
 - A setup margin in the ECO for the extraction difference (about 10% of
-  wire capacitance at slow).
+  wire capacitance at slow). In the flow's own timing of run 10's ECO
+  database (own probe, func slow), 1 endpoint lies within 0.4 ns, 11 within
+  0.7 ns and 66 within 1.0 ns, so a margin of 0.7 ns would size about a
+  dozen paths.
 - The test clock's tap and the product_clk fanout belong at the tree stage,
   where the tree and routing are built around them; run 11 shows that an ECO
   on the routed chip does not converge with them. SRAM pins over their own
