@@ -119,9 +119,8 @@ must refuse, `signoff run --early` on the placed tile and the synthesized
 chip, the floorplan check of the placed chip with its bad case and the
 pinout of the placed chip, and ends with a count of passed and failed tests.
 CI runs it through `.ci/run`. A trial of `.ci/run` in a clean clone of commit
-`9c00631`, with an empty HOME, gave 23 passed and 0 failed in 27 minutes;
-the later commits change the ECO stage, the hold-area script (whose bad case
-was run by hand) and documents.
+`05312a3`, with an empty HOME, gave 23 passed and 0 failed in 29 minutes;
+the later commits change documents only.
 
 `make signoff` rebuilds both levels from the sources to GDS, runs `signoff
 run` on the tile and then on the chip, and runs the own measurements; it
