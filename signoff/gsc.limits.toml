@@ -25,9 +25,6 @@ role = "fast"
 [limits]
 ir_drop_pct = 2
 
-[routing]
-top_layer = "Metal5"       # signals on Metal1 to Metal5; the grid also uses TopMetal1 and TopMetal2
-
 [decks]
 density = true             # the chip is filled
 
@@ -84,3 +81,22 @@ max = 32
 [[goal]]
 figure = "bench_latency_cycles"
 max = 136
+
+# Signal and clock wires on Metal1 to Metal5; the grid also uses TopMetal1 and
+# TopMetal2. The chip's ports are the bond pads on TopMetal2, which the routing
+# check's top_layer counts as nets above it, so the rule is held on the routed
+# wire lengths of the two top metals instead.
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0
+
+# Die fixed at RTL freeze: 2,427 um square (5,890,329 um2), set by 53% core
+# utilization, which is larger than the pad ring's need.
+[[goal]]
+figure = "die_area_um2"
+min = 5889000
+max = 5891000
