@@ -26,12 +26,14 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # Tester inputs, against clk at its pin
-# The tester drives every input at most 10 ns (a quarter period) after the clk edge at the pin and holds it for 1 ns,
-# the hold window of the functional event inputs. That leaves 30 ns for the pad and the path to the first flop, less
-# the clock's insertion delay. scan_en and rst_n are timed alike, since the scan muxes and the reset bypass see them.
+# The tester drives every input between 5 ns and 10 ns after the clk edge at
+# the pin. A 40 ns shift cycle leaves 30 ns for the pad and the path to the
+# first flop, and the 5 ns before the change cover the input domain's clock,
+# which comes from the balanced tree through the test clock mux. scan_en and
+# rst_n are timed alike, since the scan muxes and the reset bypass see them.
 set tester_inputs [get_ports {ev_d[*] ev_valid ev_frame scan_en rst_n}]
 set_input_delay -clock clk -max 10.0 $tester_inputs
-set_input_delay -clock clk -min 1.0 $tester_inputs
+set_input_delay -clock clk -min 5.0 $tester_inputs
 
 # Tester outputs, against clk at its pin
 # The tester strobes every output 10 ns before the next clk edge and needs 1 ns of hold after it. A chain end then

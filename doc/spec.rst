@@ -310,52 +310,77 @@ Clocks, resets and modes
 Uncertainty is 0.30 ns for setup and 0.05 ns for hold. Setup is signed off at
 slow_1p08V_125C and hold at slow_1p08V_125C and fast_1p32V_m40C, with 5% OCV.
 
-The clock pin is at the south-west corner, farthest from most sinks. One trunk
-runs from pin 21 to the centre of the spine, and a balanced tree leaves from
-there. The insertion delay to every flop and SRAM clock pin, tile flops
-included, must stay within 3.5 ns, and the skew within 0.6 ns.
+The clock pin is at the south-west corner, farthest from most sinks. The
+insertion delay to every flop and SRAM clock pin, tile flops included, must
+stay within 3.5 ns, and the skew within 0.6 ns, at the slow and at the fast
+corner. The tree is designed to the budget below, at the slow corner. The
+flow's clock tree stage reports each part after every tree run
+(``cts_budget.rpt``), and the flat clock report measures the routed chip.
 
 .. list-table::
    :header-rows: 1
 
-   * - Insertion delay part
-     - Budget (est.)
+   * - Part
+     - From and to
+     - Budget
    * - Input pad
+     - ``clk`` at pin 21 to the pad's core pin
+     - 0.5 ns
+   * - Trunk
+     - pad to the hub, four ``sg13g2_buf_16``
+     - 1.1 ns
+   * - Distribution
+     - hub to the leaf buffers and clock gates of the register tree
+     - 0.9 ns
+   * - Leaves
+     - clock gate or leaf buffer to the flop and SRAM clock pins
      - 0.4 ns
-   * - Trunk to the spine centre
-     - 0.7 ns
-   * - Chip tree
-     - 0.8 ns
-   * - Tile tree
-     - 0.8 ns
+   * - Tile branch and tile tree
+     - trunk to a tile's pin (1.3 to 1.6 ns), then the tile's own tree
+       (1.1 to 1.45 ns)
+     - same arrival as the chip's flops
    * - Margin
-     - 0.8 ns
+     - routing and on-chip variation
+     - 0.6 ns
    * - Total
+     -
      - 3.5 ns
 
-SRAM clock pins are balanced with the flops around them, because a pad-side
-register on a short branch that meets a late SRAM output is the main hold
-exposure. Each tile's clock pin is driven its own insertion delay early.
+The hub is a point on the spine level with the centre of the register tree's
+loads, because the flops and clock gates lie in the west column and above the
+tiles. The trunk runs north through the west gutter, east through the logic
+band and north along the spine to the hub. Its buffers stand 700 um apart,
+since a clock wire's delay is small against a buffer's own. The register tree
+is built from the hub with leaves of at most eight sinks. Its buffers and
+clock gates are then placed at the centre of their loads, because the tree
+builder's branch points fall on the macros, and any net over the fanout limit
+is split. The builder balances levels, not arrivals, and each clock gate adds
+its own delay and small tree, so the flow then moves the clock input of each
+clock gate and leaf buffer to the tree net that brings its flops nearest the
+median arrival, in four rounds.
 
-The trunk is ``sg13g2_buf_16`` cells about 250 um apart (seven on the fixed
-die), north through the west gutter, east through the logic band and along
-the spine. At its end the register tree starts, with leaves of at most eight
-sinks, and a separate strong buffer drives one buffer beside each tile's clock
-pin, so that a tile pin sees the trunk, two buffers and the spine wire. Tree
-buffers and clock gates are placed at the centre of their loads, because the
-tree builder's branch points fall on the macros, and clock wires over 300 um
-get ``buf_8`` or stronger repeaters. The tree builder balances levels, not
-arrivals, and each clock gate adds its own delay and small tree, so the flow
-then moves the clock input of each clock gate and each leaf buffer to the
-register tree's net that brings its flops nearest the median arrival. Each
-SRAM joins the nearest tree buffer with room, through a copy of the buffers
-below it down to a leaf's depth (run 10 showed that this can land an SRAM on
-the root net; an arrival-based choice is the planned change).
+Every other clock pin is hung on the tree by arrival, once the register tree
+is balanced. A tree or trunk net is chosen, within 800 um and with room below
+the fanout limit, whose arrival plus its wire brings the pin to the wanted
+time:
 
-In ``shift`` the clock mux of the ``ev_clk`` domain takes ``clk`` from the
-trunk buffer nearest to it, so that the domain is clocked about as early in
-test as from ``ev_clk`` in function, and the event inputs' tester hold of
-1 ns needs no delay that the functional setup cannot spare.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Wanted arrival
+   * - SRAM clock pins
+     - the flops' median
+   * - Tile clock buffer (one ``sg13g2_buf_16`` beside each tile's pin)
+     - the median, less the tile's own tree (1.3 ns) and the buffer
+   * - Test clock mux of the ``ev_clk`` domain
+     - the median, less that domain's mux and tree (1.1 ns)
+
+In ``shift`` the ``ev_clk`` domain is clocked through that mux from the
+balanced tree, with the chip's flops. The tester drives every input between
+5 ns and 10 ns after the ``clk`` edge at the pin, so the event inputs' hold
+needs no early clock. The 40 ns shift cycle leaves 30 ns for the pad and the
+path to the first flop.
 
 The event inputs arrive 1.0 ns to 5.0 ns after ``ev_clk`` at its pin. With the
 capture flops at the west pads and a shallow ``ev_clk`` tree, the hold margin

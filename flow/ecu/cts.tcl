@@ -1,6 +1,7 @@
 # Tile clock tree
 
 source flow/ecu/session.tcl
+source flow/hold_record.tcl
 read_db $build/4_place.odb
 read_constraints
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
@@ -74,7 +75,7 @@ foreach scene [sta::scenes] {
 
 # Repair setup, then hold at both corners
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+hold_record cts {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

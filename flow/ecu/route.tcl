@@ -1,6 +1,7 @@
 # Tile routing
 
 source flow/ecu/session.tcl
+source flow/hold_record.tcl
 read_db $build/5_cts.odb
 set ::clock_tree_built 1
 read_constraints
@@ -10,7 +11,7 @@ estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+hold_record route {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)}
 detailed_placement
 
 # Put a diode beside every input pin
@@ -50,7 +51,7 @@ report_worst_slack -min
 # Setup is repaired with a margin, because the extracted routes time the
 # output paths slower than the global routes do.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+hold_record route {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt

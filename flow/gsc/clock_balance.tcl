@@ -14,6 +14,9 @@
 namespace eval clock_balance {
     variable fanout_limit 8
     variable tree_nodes {}
+    variable per_um 0.0005
+    variable reach 600
+    variable tolerance 0.05
 }
 
 # The instance that drives a net, or ""
@@ -90,6 +93,8 @@ proc clock_balance::is_above {inst node} {
 # Returns the target arrival in ns.
 proc clock_balance::run {root_net} {
     variable fanout_limit
+    variable reach
+    variable tolerance
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
@@ -164,6 +169,7 @@ proc clock_balance::run {root_net} {
         lappend ratios [expr {max(0.0, $wire) / $distance}]
     }
     set ratios [lsort -real $ratios]
+    variable per_um
     set per_um [expr {[llength $ratios] ? [lindex $ratios [expr {[llength $ratios] / 2}]] : 0.0005}]
     puts [format "clock balance: wire delay %.5f ns per um (median of %d inputs)" $per_um [llength $ratios]]
 
@@ -186,7 +192,7 @@ proc clock_balance::run {root_net} {
     set moved 0
     foreach item [lsort -real -decreasing -index 3 $order] {
         lassign $item unit input_arrival sink_arrival error
-        if {$error < 0.1} break
+        if {$error < $tolerance} break
         set wanted [expr {$input_arrival - ($sink_arrival - $target)}]
         set input [clock_balance::input_pin $unit]
         lassign [$input getAvgXY] found x y
@@ -195,7 +201,7 @@ proc clock_balance::run {root_net} {
         dict for {node data} $node_data {
             lassign $data node_arrival node_x node_y
             set distance [expr {double(abs($x - $node_x) + abs($y - $node_y)) / $dbu}]
-            if {$distance > 250 || $node eq $unit || [dict get $room $node] <= 0} continue
+            if {$distance > $reach || $node eq $unit || [dict get $room $node] <= 0} continue
             set estimate [expr {$node_arrival + $per_um * $distance}]
             set score [expr {abs($estimate - $wanted) + 0.0002 * $distance}]
             if {$best eq "" || $score < $best_score} {

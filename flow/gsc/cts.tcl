@@ -4,14 +4,16 @@ source [expr {[info exists ::env(GSC_SETTINGS)] ? $::env(GSC_SETTINGS) : "flow/g
 set started [clock seconds]
 set_thread_count [setting_from_env THREADS 4]
 source flow/repair.tcl
+source flow/hold_record.tcl
 
-# Buffer clock wires longer than 300 um with strong buffers only
+# Buffer long clock wires with strong buffers only
 # Left to choose, the resizer put buf_2 repeaters into the tree, one of them
-# 0.44 ns slow once globally routed.
+# 0.44 ns slow once globally routed. The limit lies above the trunk's spacing.
 proc repair_clock_wires {} {
+    global clock_wire_limit
     set weak [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}]
     set_dont_use $weak
-    repair_clock_nets -max_wire_length 300
+    repair_clock_nets -max_wire_length $clock_wire_limit
     unset_dont_use $weak
 }
 read_db $build_dir/5_place.odb
@@ -45,59 +47,73 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM and [llength $tile_clocks] tile clock pins taken off the tree"
 
-# Find the spine's centre, between the west column and the tiles
+# Find the spine, between the west column and the tiles
 set tile_x [$core xMax]
-set column_top [$core yMin]
 set west_x [$core xMin]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] eq "ecu"} {
         set tile_x [expr {min($tile_x, [[$inst getBBox] xMin])}]
-        set column_top [expr {max($column_top, [[$inst getBBox] yMax])}]
     } elseif {[$master getName] in $sram_masters} {
         set west_x [expr {max($west_x, [[$inst getBBox] xMax])}]
     }
 }
 set spine_x [expr {($west_x + $tile_x) / 2}]
-set spine_y [expr {([$core yMin] + $column_top) / 2}]
-puts [format "cts: spine centre at %.1f %.1f um" [expr {double($spine_x) / $dbu}] [expr {double($spine_y) / $dbu}]]
 
-# Lay the trunk from the clock pad to the spine's centre
-# The trunk runs north through the west gutter to the logic band, east through the band and along the spine.
-# Its buffers stand every trunk_spacing um, and the last one drives the tree.
+# Put the hub on the spine, level with the register tree's loads
+# The flops and clock gates lie in the west column and above the tiles, so
+# their centre is near the spine's north end. The trunk ends there and the
+# tree is built from it, which keeps the tree's root wire short.
 set pad_pin [[$block findInst u_pad_clk] findITerm p2c]
 set pad_net [$pad_pin getNet]
+set loads {}
+set sum_y 0
+foreach iterm [$pad_net getITerms] {
+    if {$iterm eq $pad_pin} continue
+    lappend loads $iterm
+    lassign [$iterm getAvgXY] found x y
+    incr sum_y $y
+}
+set hub_y [expr {$sum_y / [llength $loads]}]
+puts [format "cts: hub at %.1f %.1f um" [expr {double($spine_x) / $dbu}] [expr {double($hub_y) / $dbu}]]
+
+# Lay the trunk from the clock pad to the hub
+# The trunk runs north through the west gutter to the logic band, east
+# through the band and north along the spine. Its first buffer stands at the
+# core's edge above the pad. The trunk's wires are cheap against a buffer's
+# own delay (about 10 ps of RC for 700 um of Metal4 against 0.11 ns for a
+# buf_16 at slow), so the buffers stand trunk_spacing apart and the trunk's
+# nets stay below the clock wire repair's limit.
 lassign [$pad_pin getAvgXY] found pad_x pad_y
 set seg_box [[instance_of RM_IHPSG13_1P_1024x64_c2_bm_bist] getBBox]
 set band_y [expr {[$seg_box yMax] + round(($sram_halo + 20.0) * $dbu)}]
 set gutter_x [expr {[$core xMin] + round(10.0 * $dbu)}]
 set corners [list [list $pad_x [$core yMin]] [list $gutter_x [$core yMin]] [list $gutter_x $band_y] \
-    [list $spine_x $band_y] [list $spine_x $spine_y]]
+    [list $spine_x $band_y] [list $spine_x $hub_y]]
 set step [expr {round($trunk_spacing * $dbu)}]
-set points {}
+set points [list [lindex $corners 0]]
 set carry 0
 for {set i 1} {$i < [llength $corners]} {incr i} {
     lassign [lindex $corners [expr {$i - 1}]] x1 y1
     lassign [lindex $corners $i] x2 y2
     set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-    for {set at [expr {$step - $carry}]} {$at <= $length} {incr at $step} {
+    for {set at [expr {$step - $carry}]} {$at < $length} {incr at $step} {
         lappend points [list [expr {$x1 + ($x2 - $x1) * $at / max($length, 1)}] [expr {$y1 + ($y2 - $y1) * $at / max($length, 1)}]]
     }
     set carry [expr {$length - ($at - $step)}]
 }
-lappend points [list $spine_x $spine_y]
+if {$carry < $step / 4} { set points [lrange $points 0 end-1] }
+lappend points [list $spine_x $hub_y]
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
-set loads {}
-foreach iterm [$pad_net getITerms] {
-    if {$iterm ne $pad_pin} { lappend loads $iterm }
-}
 set net $pad_net
 set index 0
+set trunk_nets {}
 foreach point $points {
     set buffer [odb::dbInst_create $block $trunk_master clock_trunk_[incr index]]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block clock_trunk_${index}_net]
     $net setSigType CLOCK
+    lappend trunk_nets $net
     [$buffer findITerm X] connect $net
     $buffer setLocation {*}$point
     $buffer setPlacementStatus PLACED
@@ -107,13 +123,13 @@ foreach iterm $loads {
     $iterm connect $net
 }
 set trunk_net [$net getName]
+set trunk_hub clock_trunk_$index
 puts "cts: trunk of $index $trunk_buffer from u_pad_clk, [llength $loads] loads moved to $trunk_net"
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement $max_displacement
 foreach inst [$block getInsts] {
     if {[string match clock_trunk_* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
-
 estimate_parasitics -placement
 
 # Build the tree below the trunk, with leaves no larger than the fanout limit
@@ -169,7 +185,64 @@ foreach item [lsort -integer -index 1 -decreasing $tree] {
     $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
 }
 puts "cts: [llength $tree] tree buffers and clock gates moved to their loads' centres"
-detailed_placement -max_displacement $tree_displacement
+# A buffer whose loads surround a macro can land where no row is free within
+# that reach, so the flow's own limit then applies.
+proc legalize_tree {} {
+    global tree_displacement max_displacement
+    if {[catch {detailed_placement -max_displacement $tree_displacement} message]} {
+        puts "cts: $message; legalizing again within the flow's limit of $max_displacement um"
+        detailed_placement -max_displacement $max_displacement
+    }
+}
+legalize_tree
+
+# Split tree nets that drive more than the fanout limit
+# The builder gave the root of u_comp's product_clk tree 16 loads in run 10,
+# against the kit's limit of 8. Each such net's loads are split by place into
+# groups of at most the limit, each behind a copy of the net's driver.
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] <= $cts_cluster_size} continue
+    set source [$driver getInst]
+    if {![string match sg13g2_buf_* [[$source getMaster] getName]]} continue
+    set sorted {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend sorted [list $iterm $x $y]
+    }
+    set sorted [lsort -integer -index 1 $sorted]
+    set groups [expr {([llength $sorted] + $cts_cluster_size - 1) / $cts_cluster_size}]
+    set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name [$source getName]_split_$group
+        set buffer [odb::dbInst_create $block [$source getMaster] $name]
+        set branch [odb::dbNet_create $block ${name}_net]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member iterm x y
+            $iterm disconnect
+            $iterm connect $branch
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+    }
+    incr split
+    puts "cts: [$net getName] split into $groups branches of at most $size loads"
+}
+if {$split} { legalize_tree }
 
 # Buffer the long clock wires that the move leaves
 # A repeater moves onto its load, so a branch whose loads lie far apart spans
@@ -177,15 +250,103 @@ detailed_placement -max_displacement $tree_displacement
 estimate_parasitics -placement
 repair_clock_wires
 
-# Tap the input domain's test clock off the trunk
-# In shift, test_mode selects clk for the ev_clk domain through a clock mux.
-# Hung on a leaf of the register tree, the mux clocked that domain 4.4 ns
-# after the pin, against 1.4 ns for ev_clk in the functional mode, and the
-# event inputs' 1 ns of tester hold then needed 3 ns of delay cells that the
-# functional setup could not spare. From the trunk buffer nearest to it, the
-# mux sees clk as early as it sees ev_clk.
-# It is moved once the tree is built, since a trunk net with a load that is
-# not a buffer gets a tree of its own, which delays the rest of the trunk.
+# Balance the register tree by arrival, in three rounds
+source flow/gsc/clock_balance.tcl
+foreach {mode sdc} $timing_modes {
+    in_mode $mode { set_propagated_clock [all_clocks] }
+}
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set target [clock_balance::run [$block findNet $trunk_net]]
+}
+
+# Buffer the wires that the moves leave, and balance once more
+# The taps below are chosen against this last target.
+estimate_parasitics -placement
+repair_clock_wires
+estimate_parasitics -placement
+set target [clock_balance::run [$block findNet $trunk_net]]
+estimate_parasitics -placement
+
+# Find the tree net whose arrival suits a clock pin
+# The candidates are the trunk's buffers and the register tree's, while
+# their nets have room below the fanout limit. Each is scored by its arrival
+# plus the wire to the pin against the wanted arrival, with a small charge
+# for distance, within the clock wire limit.
+proc tap_nodes {} {
+    global trunk_net
+    set nodes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match clock_trunk_* $name] || [string match "clkbuf_*_${trunk_net}_regs" $name]} {
+            lappend nodes $inst
+        }
+    }
+    return $nodes
+}
+proc pick_tap {nodes x y wanted} {
+    global cts_cluster_size clock_wire_limit
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best ""
+    set best_score 0.0
+    foreach node $nodes {
+        if {[llength [[[$node findITerm X] getNet] getITerms]] - 1 >= $cts_cluster_size} continue
+        lassign [[$node findITerm X] getAvgXY] found node_x node_y
+        set distance [expr {double(abs($node_x - $x) + abs($node_y - $y)) / $dbu}]
+        if {$distance > $clock_wire_limit} continue
+        set arrival [get_property [get_pins [$node getName]/X] arrival_max_rise]
+        set estimate [expr {$arrival + $clock_balance::per_um * $distance}]
+        set score [expr {abs($estimate - $wanted) + 0.0002 * $distance}]
+        if {$best eq "" || $score < $best_score} {
+            set best $node
+            set best_score $score
+            set best_estimate $estimate
+        }
+    }
+    if {$best eq ""} { error "cts: no tree buffer with room within $clock_wire_limit um of [expr {$x / $dbu}] [expr {$y / $dbu}]" }
+    return [list $best $best_estimate]
+}
+
+# Hang each SRAM clock pin on the tree
+# Picked by distance, u_ring's SRAM landed on the register tree's root net in
+# run 10, 1.9 ns before the flops around it.
+set nodes [tap_nodes]
+foreach pin $sram_clocks {
+    lassign [$pin getAvgXY] found x y
+    lassign [pick_tap $nodes $x $y $target] best estimate
+    $pin connect [[$best findITerm X] getNet]
+    puts [format "cts: %s hung on %s, estimated at %.3f ns against %.3f ns" \
+        [[$pin getInst] getName] [$best getName] $estimate $target]
+}
+
+# Give each tile a buffer at its clock pin, fed from the net that suits it
+# A tile's flops see its pin's arrival plus the tile's own tree, tile_insertion
+# at slow, so the buffer's input is wanted that much and one buffer's delay
+# ahead of the chip's flops.
+set tile_master [[ord::get_db] findMaster $tile_buffer]
+set tile_wanted [expr {$target - $tile_insertion - $tile_buffer_delay}]
+foreach pin $tile_clocks {
+    lassign [$pin getAvgXY] found x y
+    set place_x [expr {$x - round(10.0 * $dbu)}]
+    lassign [pick_tap $nodes $place_x $y $tile_wanted] best estimate
+    set tile [[$pin getInst] getName]
+    set name clock_tile_[regsub -all {\W+} $tile _]
+    set buffer [odb::dbInst_create $block $tile_master $name]
+    [$buffer findITerm A] connect [[$best findITerm X] getNet]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    $buffer setLocation $place_x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s clocked from %s, estimated at %.3f ns against %.3f ns" $tile [$best getName] $estimate $tile_wanted]
+}
+
+# Tap the input domain's test clock mux by arrival
+# In shift, test_mode selects clk for the ev_clk domain through a clock mux,
+# whose own tree then takes about ev_insertion. Its input is wanted that much
+# ahead of the chip's flops. The tester drives the event inputs 5 ns after
+# the clock edge in shift, so their hold needs no early tap.
 set test_mux ""
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_mux2_2" && [string match *u_input_clock* [$inst getName]]} {
@@ -193,124 +354,22 @@ foreach inst [$block getInsts] {
     }
 }
 if {$test_mux eq ""} { error "cts: no clock mux of the input domain" }
-lassign [$test_mux getAvgXY] found mux_x mux_y
-set tap_net $pad_net
-set tap_distance [expr {abs($pad_x - $mux_x) + abs($pad_y - $mux_y)}]
-for {set i 1} {$i < $index} {incr i} {
-    lassign [[[$block findInst clock_trunk_$i] findITerm X] getAvgXY] found x y
-    set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
-    if {$distance < $tap_distance} {
-        set tap_net [$block findNet clock_trunk_${i}_net]
-        set tap_distance $distance
-    }
-}
+lassign [$test_mux getAvgXY] found x y
+set mux_wanted [expr {$target - $ev_insertion}]
+lassign [pick_tap $nodes $x $y $mux_wanted] best estimate
 $test_mux disconnect
-$test_mux connect $tap_net
-puts [format "cts: %s/%s tapped off %s, %.0f um away" [[$test_mux getInst] getName] [[$test_mux getMTerm] getName] \
-    [$tap_net getName] [expr {double($tap_distance) / $dbu}]]
+$test_mux connect [[$best findITerm X] getNet]
+puts [format "cts: %s/A1 tapped off %s, estimated at %.3f ns against %.3f ns" [[$test_mux getInst] getName] \
+    [$best getName] $estimate $mux_wanted]
 
-# Balance the register tree by arrival, in two rounds
-source flow/gsc/clock_balance.tcl
-foreach {mode sdc} $timing_modes {
-    in_mode $mode { set_propagated_clock [all_clocks] }
-}
-for {set round 1} {$round <= 2} {incr round} {
-    estimate_parasitics -placement
-    clock_balance::run [$block findNet $trunk_net]
-}
-
-# Hang each SRAM on the register tree
-# The nearest tree buffer with room below the fanout limit feeds a copy of the buffers beneath it down to
-# a leaf, placed at the SRAM's clock pin, so that the SRAM is clocked with the flops around it.
-set nodes {}
-foreach inst [$block getInsts] {
-    if {![string match "clkbuf_*_${trunk_net}_regs" [$inst getName]]} continue
-    if {[llength [[[$inst findITerm X] getNet] getITerms]] - 1 < $cts_cluster_size} { lappend nodes $inst }
-}
-foreach pin $sram_clocks {
-    lassign [$pin getAvgXY] found x y
-    set best ""
-    set best_distance 0
-    foreach node $nodes {
-        lassign [[$node findITerm X] getAvgXY] found node_x node_y
-        set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $node
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { error "cts: no register tree buffer with room for [[$pin getInst] getName]" }
-    set nodes [lsearch -all -inline -not -exact $nodes $best]
-
-    # Follow the tree from the chosen buffer down to a leaf
-    set below {}
-    set inst $best
-    while {1} {
-        set next ""
-        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-            if {[string match clkbuf_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
-                set next [$iterm getInst]
-                break
-            }
-        }
-        if {$next eq ""} break
-        lappend below [$next getMaster]
-        set inst $next
-    }
-
-    # Copy that chain of buffers beside the SRAM
-    set sram [[$pin getInst] getName]
-    set name clock_sram_[regsub -all {\W+} $sram _]
-    set box [[$pin getInst] getBBox]
-    set offset [expr {round($sram_halo / 2 * $dbu)}]
-    set place_y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
-    set net [[$best findITerm X] getNet]
-    set stage 0
-    foreach master $below {
-        set buffer [odb::dbInst_create $block $master ${name}_[incr stage]]
-        [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block ${name}_${stage}_net]
-        $net setSigType CLOCK
-        [$buffer findITerm X] connect $net
-        $buffer setLocation $x $place_y
-        $buffer setPlacementStatus PLACED
-    }
-    $pin connect $net
-    puts [format "cts: %s hung on %s, %.0f um away, through %d buffers" $sram [$best getName] \
-        [expr {double($best_distance) / $dbu}] [llength $below]]
-}
-
-# Give each tile a branch of its own from the trunk
-# One strong buffer at the trunk's end drives a buffer beside each tile's clock pin. The tiles' pins then see
-# the trunk's arrival plus two buffers and the spine wire, earlier than the chip's flops by about the tiles'
-# own insertion delay.
-set tile_root [odb::dbInst_create $block $trunk_master clock_tiles]
-[$tile_root findITerm A] connect [$block findNet $trunk_net]
-set tile_net [odb::dbNet_create $block clock_tiles_net]
-$tile_net setSigType CLOCK
-[$tile_root findITerm X] connect $tile_net
-$tile_root setLocation $spine_x $spine_y
-$tile_root setPlacementStatus PLACED
-set tile_master [[ord::get_db] findMaster $tile_buffer]
-foreach pin $tile_clocks {
-    set tile [[$pin getInst] getName]
-    set name clock_tile_[regsub -all {\W+} $tile _]
-    set buffer [odb::dbInst_create $block $tile_master $name]
-    [$buffer findITerm A] connect $tile_net
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-    $pin connect $net
-    lassign [$pin getAvgXY] found x y
-    $buffer setLocation [expr {$x - round(10.0 * $dbu)}] $y
-    $buffer setPlacementStatus PLACED
-}
-puts "cts: [llength $tile_clocks] tiles clocked from clock_tiles at the trunk's end"
-
-# Legalize the tree
+# Legalize the tree and report its budget
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 write_db $build_dir/6_cts_tree.odb
+source flow/gsc/clock_budget.tcl
+file delete $build_dir/cts_budget.rpt
+estimate_parasitics -placement
+clock_budget $build_dir/cts_budget.rpt "tree built, placement estimate"
 
 # Time with the tree
 set ::clock_tree_built 1
@@ -319,8 +378,6 @@ foreach {mode sdc} $timing_modes {
 }
 estimate_parasitics -placement
 repair_clock_wires
-estimate_parasitics -placement
-clock_balance::run [$block findNet $trunk_net]
 estimate_parasitics -placement
 
 # Repair slew and capacitance again
@@ -336,13 +393,14 @@ leave_out_forwarded_outputs
 repair_timing -setup -setup_margin $setup_margin
 remove_rebuffer_chains 3
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
-repair_timing -hold -hold_margin $hold_margin
+hold_record cts {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 estimate_parasitics -placement
 global_connect
 
 # Report the tree and the timing
+clock_budget $build_dir/cts_budget.rpt "after repair, placement estimate"
 file delete $build_dir/cts_clock.rpt
 foreach corner {slow fast} {
     tee -file $build_dir/cts_clock.rpt -append -quiet [list report_clock_latency -scenes func_$corner]

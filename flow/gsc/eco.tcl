@@ -2,6 +2,7 @@
 
 source [expr {[info exists ::env(GSC_SETTINGS)] ? $::env(GSC_SETTINGS) : "flow/gsc/settings.tcl"}]
 source flow/repair.tcl
+source flow/hold_record.tcl
 set started [clock seconds]
 set_thread_count [setting_from_env THREADS 4]
 read_db $build_dir/7_route.odb
@@ -11,7 +12,7 @@ set block [ord::get_db_block]
 source flow/gsc/timing.tcl
 read_timing 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-read_spef $build_dir/7_route.spef
+read_routed_parasitics $build_dir/7_route.spef
 leave_out_forwarded_outputs
 proc slack_line {} {
     return [string map {\n "; "} [scene_slacks]]
@@ -22,6 +23,7 @@ puts "eco: before, $before"
 # Pass the routed chip on unchanged when nothing fails
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
     file copy -force $build_dir/7_route.spef $build_dir/8_eco.spef
+    hold_record eco {}
     write_db $build_dir/8_eco.odb
     set report [open $build_dir/eco.rpt w]
     puts $report "before: $before"
@@ -39,11 +41,11 @@ foreach inst [$block getInsts] {
 # Repair setup by sizing, then hold, inside an incremental global route
 # Cells move at most 100 um across and 50 um up or down, so that few nets
 # besides the repaired ones need routing again.
-set eco_setup_margin 0.05
+set eco_setup_margin 0.1
 set eco_displacement {100 50}
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
-repair_timing -hold -hold_margin $hold_margin
+hold_record eco {repair_timing -hold -hold_margin $hold_margin}
 
 # Mend the hold misses that repair leaves (RSZ-0064)
 # A delay cell goes in front of each failing cell pin whose setup slack, in
@@ -78,8 +80,10 @@ for {set round 1} {$round <= 3} {incr round} {
         lassign [[$iterm getInst] getLocation] x y
         set dbu [[ord::get_db_block] getDbUnitsPerMicron]
         incr mended
-        insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
+        hold_record eco {
+            insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
+        }
         puts "eco: $cell in front of $name"
     }
 }
@@ -127,7 +131,7 @@ write_db $build_dir/8_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/8_eco.spef
-read_spef $build_dir/8_eco.spef
+read_routed_parasitics $build_dir/8_eco.spef
 set report [open $build_dir/eco.rpt w]
 puts $report "before: $before"
 puts $report "after:  [slack_line]"

@@ -45,17 +45,17 @@ $(eval $(call stage_key,gsc,place,pdn))
 # The later stages time both modes at both corners (flow/gsc/timing.tcl)
 gsc_TIMING_INPUTS = flow/gsc/timing.tcl flow/repair.tcl $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc constraints/gsc_shift.sdc
 
-gsc_cts_INPUTS = flow/gsc/cts.tcl flow/gsc/clock_balance.tcl $(gsc_TIMING_INPUTS)
+gsc_cts_INPUTS = flow/gsc/cts.tcl flow/hold_record.tcl flow/gsc/clock_balance.tcl flow/gsc/clock_budget.tcl $(gsc_TIMING_INPUTS)
 gsc_cts_ENV = $(gsc_SESSION)
 gsc_cts_TOOL = openroad -version
 $(eval $(call stage_key,gsc,cts,place))
 
-gsc_route_INPUTS = flow/gsc/route.tcl $(gsc_TIMING_INPUTS)
+gsc_route_INPUTS = flow/gsc/route.tcl flow/hold_record.tcl $(gsc_TIMING_INPUTS)
 gsc_route_ENV = $(gsc_SESSION)
 gsc_route_TOOL = openroad -version
 $(eval $(call stage_key,gsc,route,cts))
 
-gsc_eco_INPUTS = flow/gsc/eco.tcl $(gsc_TIMING_INPUTS)
+gsc_eco_INPUTS = flow/gsc/eco.tcl flow/hold_record.tcl $(gsc_TIMING_INPUTS)
 gsc_eco_ENV = $(gsc_SESSION)
 gsc_eco_TOOL = openroad -version
 $(eval $(call stage_key,gsc,eco,route))

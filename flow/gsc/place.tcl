@@ -21,6 +21,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Keep pads, latches and test cells out of repair
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 
+# Keep the weakest buffer out of fanout repair
+# The kit's fanout limit of 8 makes the resizer split about a thousand nets
+# into chains of its smallest buffer. In run 10 four buf_1 of such a chain,
+# each driving 6 to 8 loads at 0.42 to 0.57 ns, sat on the failing path.
+set_dont_use [get_lib_cells sg13g2_buf_1]
+
 # Guide units to their pins and neighbours
 # The placer's inclusive regions diverge here (GPL-0304), so the guides are soft: after the initial placement each
 # guided unit's cells are moved into their box, and the main placement starts from there and may pull them out.

@@ -4,8 +4,10 @@ source [expr {[info exists ::env(GSC_SETTINGS)] ? $::env(GSC_SETTINGS) : "flow/g
 set started [clock seconds]
 set_thread_count [setting_from_env THREADS 4]
 source flow/repair.tcl
+source flow/hold_record.tcl
 read_db $build_dir/6_cts.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Read both corners and both modes' constraints with the tree
 source flow/gsc/timing.tcl
@@ -42,6 +44,41 @@ check_placement -verbose
 # The resizer stops on parasitics left stale by database edits (EST-0104).
 estimate_parasitics -placement
 
+# Buffer the chip SRAMs' long pin nets at the macro edge
+# Routed, the far loads of 12 u_cmat read pins came to 79 fF against the
+# pins' 64 fF, and two SRAM inputs driven from afar to 0.635 ns of slew
+# against 0.595 ns (run 10). A buffer beside each such pin isolates its wire.
+set pin_buffers 0
+foreach master $sram_masters {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set box [$inst getBBox]
+        set offset [expr {round($sram_halo / 2 * $dbu)}]
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || [string match *CLK [get_full_name $pin]]} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            lassign [$iterm getAvgXY] found x y
+            set place_y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
+            set others [get_pins -quiet -of_objects $net -filter "direction == [expr {[get_property $pin direction] eq "output" ? "input" : "output"}]"]
+            set far 0
+            foreach other $others {
+                lassign [[sta::sta_to_db_pin $other] getAvgXY] found other_x other_y
+                if {abs($other_x - $x) + abs($other_y - $y) > $sram_pin_reach * $dbu} { set far 1 }
+            }
+            if {!$far} continue
+            set loads [expr {[get_property $pin direction] eq "output" ? $others : [list $pin]}]
+            incr pin_buffers
+            insert_buffer -buffer_cell $sram_pin_buffer -load_pins $loads \
+                -location [list [expr {double($x) / $dbu}] [expr {double($place_y) / $dbu}]] \
+                -buffer_name sram_pin_$pin_buffers -net_name sram_pin_${pin_buffers}_net
+        }
+    }
+}
+puts "route: $pin_buffers SRAM pins buffered at the macro edge"
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+
 # Route globally
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -53,11 +90,11 @@ global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose -a
 leave_out_forwarded_outputs
 estimate_parasitics -global_routing
 puts "route: after global routing\n[scene_slacks]"
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $route_setup_margin
 remove_rebuffer_chains 3
 repair_timing -setup -setup_margin $route_setup_margin -skip_buffering
-repair_timing -hold -hold_margin $hold_margin
+hold_record route {repair_timing -hold -hold_margin $hold_margin}
 take_in_forwarded_outputs
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
@@ -90,7 +127,7 @@ write_db $build_dir/7_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/7_route.spef
-read_spef $build_dir/7_route.spef
+read_routed_parasitics $build_dir/7_route.spef
 
 # Report timing, markers and wire
 # The forwarded outputs are left out here too; sign-off times them one corner at a time.

@@ -131,23 +131,34 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set congestion_fanout_limit 100
 
 # Clock tree
-# The kit's fanout limit of 8 binds the leaves. The trunk from the clock pad to the spine's centre has a
-# strong buffer every 250 um.
+# The kit's fanout limit of 8 binds the leaves. The trunk from the clock pad
+# to the hub has a buf_16 every 700 um, since the wire's delay is small
+# against the buffer's. tile_insertion is the tile's own tree from its pin
+# to its flops (at slow, and at fast for the budget report), and ev_insertion
+# the input domain's clock mux and tree (run 10, flat timing).
 set trunk_buffer sg13g2_buf_16
-set trunk_spacing 250.0
+set trunk_spacing 700.0
+set clock_wire_limit 800
 set tile_buffer sg13g2_buf_16
-set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set tile_buffer_delay 0.12
+set tile_insertion 1.3
+set tile_insertion_fast 0.55
+set ev_insertion 1.1
+set cts_buffers {sg13g2_buf_16 sg13g2_buf_8}
 set cts_cluster_size 8
 set cts_cluster_diameter 100
-set cts_buffer_distance 200
+set cts_buffer_distance 500
 set tree_displacement {300 150}
 set hold_margin 0.03
 
 # Routing
 # Setup is repaired with a margin on the global routes, since the extracted routes time slower.
 set diode_cell sg13g2_antennanp
+set sram_pin_buffer sg13g2_buf_4
+set sram_pin_reach 100
 set route_setup_margin 0.1
 set rcx_rules $platform/rcx_patterns.rules
+set wire_cap_scale {slow 1.12 fast 0.88}
 
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

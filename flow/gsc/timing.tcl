@@ -48,6 +48,9 @@ proc read_timing {tree_built} {
     }
     source $platform/setRC.tcl
     set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
+
+    # Keep the weakest buffer out of repair, as at placement
+    set_dont_use [get_lib_cells sg13g2_buf_1]
 }
 
 # Leave the forwarded outputs out of repair, or take them in again
@@ -90,4 +93,29 @@ proc report_scenes {file} {
         }
     }
     tee -file $file -append -quiet [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+}
+
+# Read extracted parasitics into every scene, scaled to its corner
+# The kit's extraction rules give nominal wires. Sign-off reads the slow
+# corner's wire capacitance at wire_cap_scale times nominal and the fast
+# corner's likewise, by the SPEF's C_UNIT, so the flow writes a copy of its
+# SPEF for each corner with that unit. Without it, the flow read a run-10
+# path at +0.377 ns that sign-off failed by 0.256 ns.
+proc read_routed_parasitics {spef} {
+    global timing_modes wire_cap_scale
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    foreach {corner scale} $wire_cap_scale {
+        if {![regsub -line {^\*C_UNIT\s+(\S+)\s+PF$} $text "*C_UNIT $scale PF" scaled]} {
+            error "no C_UNIT line in PF in $spef"
+        }
+        set copy [file rootname $spef]_$corner.spef
+        set file [open $copy w]
+        puts -nonewline $file $scaled
+        close $file
+        foreach {mode sdc} $timing_modes {
+            read_spef -corner ${mode}_$corner $copy
+        }
+    }
 }
