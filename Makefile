@@ -61,7 +61,7 @@ ecu_place_TOOL = openroad -version
 $(eval $(call stage_key,ecu,place,pdn))
 
 ecu_FAST_LIBS := $(call cell_lib,fast) $(call sram_libs,fast,$(ecu_MACROS))
-ecu_cts_INPUTS = flow/ecu/cts.tcl $(ecu_SESSION_INPUTS) $(ecu_FAST_LIBS)
+ecu_cts_INPUTS = flow/ecu/cts.tcl flow/hold_record.tcl $(ecu_SESSION_INPUTS) $(ecu_FAST_LIBS)
 ecu_cts_ENV = $(ecu_SESSION) FAST_LIBS='$(ecu_FAST_LIBS)' CTS_CLUSTER_SIZE=$(ecu_CTS_CLUSTER_SIZE) \
     CTS_CLUSTER_DIAMETER=$(ecu_CTS_CLUSTER_DIAMETER) CTS_BUFFER_DISTANCE=$(ecu_CTS_BUFFER_DISTANCE) \
     CTS_BUFFERS='$(ecu_CTS_BUFFERS)' HOLD_MARGIN=$(ecu_HOLD_MARGIN) PLACE_PADDING=$(ecu_PLACE_PADDING)
@@ -74,7 +74,7 @@ ecu_views_ENV = $(ecu_SESSION)
 ecu_views_TOOL = openroad -version
 $(eval $(call stage_key,ecu,views,finish))
 
-ecu_route_INPUTS = flow/ecu/route.tcl $(ecu_SESSION_INPUTS) $(ecu_FAST_LIBS) $(RCX_RULES)
+ecu_route_INPUTS = flow/ecu/route.tcl flow/hold_record.tcl $(ecu_SESSION_INPUTS) $(ecu_FAST_LIBS) $(RCX_RULES)
 ecu_route_ENV = $(ecu_SESSION) FAST_LIBS='$(ecu_FAST_LIBS)' HOLD_MARGIN=$(ecu_HOLD_MARGIN) SETUP_MARGIN=$(ecu_SETUP_MARGIN) \
     LAYER_ADJUSTMENTS='$(ecu_LAYER_ADJUSTMENTS)' DIODE_CELL=$(ecu_DIODE_CELL) RCX_RULES=$(RCX_RULES)
 ecu_route_TOOL = openroad -version
@@ -178,6 +178,8 @@ early-ecu: $(ECU)/4_place.odb
 -include flow/gsc/stream.mk
 include flow/measure.mk
 include flow/scan_flush.mk
+include flow/board_timing.mk
+include flow/handoff.mk
 
 # Project tests, as CI runs them
 .PHONY: test

@@ -21,9 +21,9 @@ committed, because every file comes from ``make``.
      - Chip (``gsc``)
      - State
    * - Netlist
-     - ``build/ecu/synth.v``
-     - ``build/gsc/synth.v``
-     - synthesized, not yet the final netlist
+     - ``build/ecu/6_final.v``
+     - ``build/gsc/final.v``
+     - from the routed and filled layout, with scan and the clock tree
    * - Constraints
      - ``constraints/ecu_func.sdc``, ``ecu_shift.sdc``
      - ``constraints/gsc_func.sdc``, ``gsc_shift.sdc``
@@ -31,28 +31,213 @@ committed, because every file comes from ``make``.
    * - LEF
      - ``build/ecu/views/ecu.lef``
      - 
-     - early, from the tile's clock-tree database
+     - from the routed tile
    * - Liberty, one file a corner
      - ``build/ecu/views/ecu_CORNER.lib``
      - 
-     - early, each corner written in its own session
-   * - GDS, SPEF
-     - 
-     - 
-     - not built yet (routing is the next stage)
+     - from the routed tile, each corner written in its own session
+   * - GDS
+     - ``build/ecu/6_final.gds``
+     - ``build/gsc/final.gds``
+     - the chip with seal ring and fill
+   * - SPEF
+     - ``build/ecu/6_route.spef``
+     - ``build/gsc/8_eco.spef``
+     - the flow's extraction, one model for all corners
 
 The tile's timing views are written from a session that holds one corner, so
-the fast view carries the fast clock-to-output. Figures that rest on the early
-views are estimates until the routed tile replaces them.
+the fast view carries the fast clock-to-output. The flow's SPEF serves its own
+repair. Sign-off extracts each corner itself, and in run 10 its slow corner
+had about 10% more wire capacitance than the flow's.
 
-Supplies
---------
+Package and pad ring
+--------------------
+
+The die is 2,427 um square. Its ring holds 20 pad cells on each side, 80 in
+all, each 80 um wide and 180 um deep, at a pitch of 88 um with the kit's pad
+fillers in the gaps. An ``sg13g2_Corner`` cell, 180 um square, fills each
+corner. The corners and fillers carry ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``
+around the ring by abutment, so each of the four rails is closed and each pad
+cell is served by all the supply pads. From the die edge inwards, the
+outer 70 um is kept for the kit's seal ring, the bond pads take the next
+70 um, and the pad cells the 180 um after that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad cell
+     - Pins
+     - Use
+   * - ``sg13g2_IOPadIn``
+     - 25
+     - all inputs
+   * - ``sg13g2_IOPadOut16mA``
+     - 31
+     - all outputs, including the forwarded clocks
+   * - ``sg13g2_IOPadVdd``
+     - 8
+     - core supply ``VDD``
+   * - ``sg13g2_IOPadVss``
+     - 8
+     - core ground ``VSS``
+   * - ``sg13g2_IOPadIOVdd``
+     - 4
+     - pad ring supply ``IOVDD``
+   * - ``sg13g2_IOPadIOVss``
+     - 4
+     - pad ring ground ``IOVSS``
+
+Each side holds these pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Inputs
+     - Outputs
+     - ``VDD``
+     - ``VSS``
+     - ``IOVDD``
+     - ``IOVSS``
+   * - West
+     - 1-20
+     - 19
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+   * - South
+     - 21-40
+     - 6
+     - 1
+     - 4
+     - 5
+     - 2
+     - 2
+   * - East
+     - 41-60
+     - 0
+     - 12
+     - 3
+     - 3
+     - 1
+     - 1
+   * - North
+     - 61-80
+     - 0
+     - 18
+     - 0
+     - 0
+     - 1
+     - 1
+
+The west side has no pad ring supply pad, and the north side's 18 outputs
+(``res_d``, ``res_valid`` and ``res_clk``), which switch on the same clock
+edge, share one ``IOVDD``/``IOVSS`` pair. Both sides therefore draw pad ring
+current along the ring from their neighbours. No simultaneous switching
+analysis of the outputs has been run.
+
+Each pad carries a 70 um square bond pad (the platform's ``bondpad_70x70``,
+metal from Metal2 to TopMetal2 with a passivation opening of about 65.7 um),
+centred on its pad cell between the cell and the seal ring. The bond pad
+centres are therefore 105 um from the die edge and 88 um apart, with 18 um
+between neighbouring pads. The GSC pad list gives each pin's pad cell, supply
+domain and bond pad centre from run 10's final database.
+
+ESD protection is the kit's, inside the pad cells. Each signal pad has
+diodes from the pin to ``IOVDD`` and ``IOVSS``, inputs add a series resistor
+and a second diode stage, and the output drivers are sized as clamps. Each
+``VDD`` and ``IOVDD`` pad holds an RC-triggered clamp to ``IOVSS``, each
+``VSS`` pad holds diodes from ``VSS`` to ``IOVSS`` and ``IOVDD``, and each
+``IOVSS`` pad a diode to ``IOVDD``. The project adds no protection and has run
+no ESD check, so the part has no ESD rating.
+
+The board must provide the following:
+
+* 1.2 V on the eight ``VDD`` pins and 3.3 V on the four ``IOVDD`` pins, with
+  the ``VSS`` and ``IOVSS`` pins grounded. ``VSS`` and ``IOVSS`` are separate
+  nets on the die, so the board must join them. Each supply pin must be
+  bonded and connected.
+* Input levels between 0 V and ``IOVDD``. The diodes clamp any pin driven
+  above ``IOVDD`` or below ``IOVSS``, including while the supplies ramp. The
+  input stage runs on ``VDD`` behind the protection, so its threshold follows
+  the core supply, and the project has not characterised it.
+* At most 10 pF on each output. Outputs swing between ``IOVSS`` and
+  ``IOVDD``, and the output timing and the power figure below assume 10 pF.
+
+The project has not determined a power-up order for the two supplies.
+
+Power and decoupling
+--------------------
 
 The core runs from ``VDD``/``VSS`` at 1.2 V, fed by eight pairs of core
-supply pads, and the pad ring from ``IOVDD``/``IOVSS`` through four pairs. The
-static IR drop limit of 3% per rail is shared: 1% inside each tile and 2% at
-the chip level. The tile's supply pins are on TopMetal1, and the chip grid
-joins them from TopMetal2.
+supply pads, and the pad ring from ``IOVDD``/``IOVSS`` at 3.3 V through four
+pairs. The 16 core supply pads feed a core ring, and a TopMetal1 and
+TopMetal2 mesh carries the supply over the core. The tile's supply pins are on
+TopMetal1, and the chip grid joins them from TopMetal2. The static IR drop
+limit of 3% per rail is shared: 1% inside each tile and 2% at the chip level.
+
+The power figure of run 10 is 66.2 mW under the bench's workload at the
+typical corner, of which 28.2 mW is in the pads. The currents below follow
+from it. Most of the pads' share charges the board's 10 pF loads from
+``IOVDD``, because the two forwarded clocks alone take 10.9 mW each (10 pF at
+3.3 V and 100 MHz), so the table counts the whole 28.2 mW on ``IOVDD`` and the
+rest on ``VDD``. The pad cells' small share on ``VDD`` is not separated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Power (run 10)
+     - Mean current
+     - Per supply pad
+   * - ``VDD``, 1.2 V
+     - 38.0 mW (core cells, SRAMs and the six tiles)
+     - 31.7 mA
+     - 4.0 mA
+   * - ``IOVDD``, 3.3 V
+     - 28.2 mW (pads and their loads)
+     - 8.5 mA
+     - 2.1 mA
+
+These are means over the workload. Peak and cycle-by-cycle currents, and the
+currents at the slow and fast corners, have not been computed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid figure
+     - Limit
+     - Run 10
+   * - Static IR drop, tile and chip added (own measurement)
+     - 3%
+     - 0.47% at worst (``VSS``, 5.6 mV)
+   * - Static IR drop at the chip level (sign-off)
+     - 2%
+     - 0.52%
+   * - DC current density (own measurement)
+     - the kit's limit per layer
+     - 44 of 44 layers and nets within their limits, both levels
+
+The die holds no decoupling cells at either level, and run 10's final
+databases of the chip and the tile contain none. The finish stages place plain
+fill only, because the kit's decap cells can break M1.b beside the routed
+wires. The only capacitance on the die is that of the grid, the wells and the
+idle cells, which the project has not extracted. The clamps in the supply pads
+are for ESD and do not decouple.
+
+The board must therefore supply the switching current through the package.
+Place a ceramic capacitor at each supply pin pair, as close to the package as
+the board allows, and bulk capacitance on each rail. The ``VDD``/``VSS`` pairs
+are pins 22 and 23, 32 and 33, 37 and 38, 39 and 40, 41 and 42, 43 and 44, and
+45 and 46. Pin 11 (``VDD``, west) and pin 29 (``VSS``, south) have no partner
+beside them, so give each a capacitor to the nearest plane of the other
+rail. The ``IOVDD``/``IOVSS`` pairs are pins 27 and 28, 35 and 36, 47 and 48,
+and 70 and 71. The project has derived no capacitor values and has not
+modelled the package, the board or the dynamic drop, so you must size them
+from the currents above.
 
 Clocks and modes
 ----------------
@@ -85,6 +270,92 @@ Board timing
    * - ``fault``
      - a level, read at the host's own pace
 
-The output budgets are constrained but not yet met, because the forwarded
-clocks are balanced against their data only once the chip's clock tree is
-built.
+In run 10 the result and charge outputs meet these budgets at all three
+corners.
+
+Configuration load order
+------------------------
+
+After reset every register holds its reset value, set A is active and set B
+is the shadow, and the gate program, class table and charge table of both
+sets are 0, so every event has class 0 and no drop is charged. The SRAMs of
+the matrix, the segment table and the vertex banks are not cleared, so you
+must write them before use. Start the first packet at or after the third
+rising edge of ``ev_clk`` after ``rst_n`` rises, and load the configuration in
+this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Content
+     - Addresses
+     - Packets
+     - Before the next step
+   * - 1
+     - Segment table (single set)
+     - ``0x0800``-``0x0FFF``
+     - 256 writes of 8 words
+     - 
+   * - 2
+     - Compensation matrix, shadow set
+     - ``0x0100``-``0x013F``
+     - 8 writes of 8 words
+     - 
+   * - 3
+     - Gate program and class table, shadow set
+     - ``0x0200``-``0x023F``
+     - 8 writes of 8 words
+     - 
+   * - 4
+     - Charge table, shadow set
+     - ``0x0240``-``0x024F``
+     - 2 writes of 8 words
+     - 
+   * - 5
+     - Vertex banks, shadow set, one record of four words a packet
+     - ``0x1000 + 256u + 4r``
+     - up to 32 for each of the 6 units
+     - ``STATUS`` bit 1 low before the next record of the same unit, and
+       before the commit
+   * - 6
+     - Commit
+     - 
+     - 1
+     - ``STATUS`` bit 0 high before any write to the new shadow
+   * - 7
+     - ``DROP_DELAY``, ``MAX_DELAY``, ``PHASE_WINDOW``, ``CHARGE_DELAY``
+     - ``0x10``-``0x12``, then ``0x14``
+     - 2
+     - 
+   * - 8
+     - ``DROP_COUNTER``
+     - ``0x13``
+     - 1
+     - ``STATUS`` bit 2 high and bit 3 low (the ring clear takes 1,024
+       cycles)
+   * - 9
+     - Read ``STATUS`` and the error counters
+     - ``0x01``-``0x05``
+     - 1
+     - bit 4 of ``STATUS`` and the three counters at 0
+
+Steps 1 to 5 can come in any order, as long as all writes to the shadow set
+come before the commit. Write the vertex records of the six
+units in turn, so that each unit serves its request while the others are
+written, and read ``STATUS`` once per round. A unit without records must still
+hold a quadrant with mask 0 and the last flag in row 0. ``CHARGE_DELAY`` must
+be at least 8. Load ``DROP_COUNTER`` last, because the load clears the ring
+and enables filing, and events before it are reported with status 3.
+
+Start packets at most once every 32 ``ev_clk`` cycles on average, because the
+input FIFO keeps up only at that rate and a packet that meets a full FIFO is
+discarded. At that rate the whole load, about 500 packets with the status
+reads, takes about 0.16 ms. If an error counter is not 0, a packet was lost or
+rejected. Write ``FAULT_CLEAR`` and repeat the load from step 1, which then
+fills the other set.
+
+After the commit, set A is the shadow and its matrix and vertex banks still
+hold whatever the SRAMs held at power-up. You must write the whole of set A
+before any later commit. The GSC interface specification (Shadow sets and
+commit, Vertex-bank requests, Drop timeline) gives the rules behind each wait.

@@ -5,8 +5,10 @@ MEASURE_ECU_RUN ?= $(BUILD_ROOT)/signoff/ecu
 MEASURE_GSC_RUN ?= $(BUILD_ROOT)/signoff/gsc
 MEASURE_ECU_ODB ?= $(BUILD_ROOT)/ecu/6_final.odb
 MEASURE_GSC_ODB ?= $(BUILD_ROOT)/gsc/final.odb
-MEASURE_ECU_REPAIR_LOGS ?= $(BUILD_ROOT)/ecu/logs/5_cts.log $(BUILD_ROOT)/ecu/logs/6_route.log
-MEASURE_GSC_REPAIR_LOGS ?= $(BUILD_ROOT)/gsc/logs/6_cts.log $(BUILD_ROOT)/gsc/logs/7_route.log $(BUILD_ROOT)/gsc/logs/8_eco.log
+MEASURE_ECU_HOLD_CELLS ?= $(BUILD_ROOT)/ecu/hold_cells
+MEASURE_GSC_HOLD_CELLS ?= $(BUILD_ROOT)/gsc/hold_cells
+MEASURE_ECU_HOLD_STAGES ?= cts route
+MEASURE_GSC_HOLD_STAGES ?= cts route eco
 MEASURE_MODES ?= func shift
 MEASURE_CORNERS ?= slow fast
 MEASURE_ECU_COPIES := $(foreach unit,0 1 2 3 4 5,u_core.g_unit[$(unit)].u_ecu)
@@ -57,8 +59,9 @@ define bad_case
 endef
 
 .PHONY: measure-flat-timing measure-flat-timing-bad measure-clock measure-clock-bad
-.PHONY: measure-hold-area measure-hold-area-bad measure-utilization measure-utilization-bad
+.PHONY: measure-hold-area measure-hold-area-bad measure-hold-area-case measure-utilization measure-utilization-bad
 .PHONY: measure-ir measure-ir-bad measure-current measure-current-bad measure-pinout measure-pinout-bad
+.PHONY: pad-list measure-pad-list-bad
 
 # Flat timing
 measure-flat-timing:
@@ -80,19 +83,45 @@ clock_BAD = env $(flat_TILE_ENV) FLAT_SDC=constraints/ecu_func.sdc CLOCK_INSERTI
 measure-clock-bad:
 	$(call bad_case,clock_report_bad,$(clock_BAD),^MISS skew/func/slow_1p08V_125C/clk/flops:,a skew limit of 0.05 ns)
 
-# Hold buffer area, each level with the logs of its repair stages
-hold_LEVELS = {$(MEASURE_ECU_ODB) $(MEASURE_ECU_REPAIR_LOGS)} {$(MEASURE_GSC_ODB) $(MEASURE_GSC_REPAIR_LOGS)}
+# Hold cell area, each level with the records of its hold repair stages
+hold_LEVELS = {$(MEASURE_ECU_ODB) $(MEASURE_ECU_HOLD_CELLS) $(MEASURE_ECU_HOLD_STAGES)} \
+    {$(MEASURE_GSC_ODB) $(MEASURE_GSC_HOLD_CELLS) $(MEASURE_GSC_HOLD_STAGES)}
 
 measure-hold-area:
 	@mkdir -p $(MEASURE)/logs
 	env HOLD_AREA_PCT=$(MEASURE_HOLD_AREA_PCT) HOLD_AREA_LEVELS='$(hold_LEVELS)' \
 	    $(OPENROAD) -log $(MEASURE)/logs/hold_area.log scripts/hold_area.tcl
 
-hold_BAD = env HOLD_AREA_PCT=1 HOLD_AREA_LEVELS='{$(MEASURE_ECU_ODB) $(MEASURE_ECU_REPAIR_LOGS)}' \
-    $(OPENROAD) scripts/hold_area.tcl
+# The placed tile serves for the bad cases, with a record of its own
+# The record's cts stage names a flop, and it has no route stage at all.
+# Call as $(call hold_BAD,STAGES)
+hold_BAD = env HOLD_AREA_PCT=$(MEASURE_HOLD_AREA_PCT) \
+    HOLD_AREA_LEVELS='{$(BUILD_ROOT)/ecu/4_place.odb tests/cases/hold_area_flop $(1)}' $(OPENROAD) scripts/hold_area.tcl
 
 measure-hold-area-bad:
-	$(call bad_case,hold_area_bad,$(hold_BAD),^MISS hold_area/ecu:,a limit of 1%)
+	$(call bad_case,hold_area_bad_cell,$(call hold_BAD,cts),^MISS hold_area/ecu/cts: product_valid_reg is a sg13g2_sdfrbpq_1,a record that names a flop)
+	$(call bad_case,hold_area_bad_record,$(call hold_BAD,route),^MISS hold_area/ecu/route: no record,a stage without a record)
+
+# Record two hold repairs on the tile's tree, take four cells out again, and check the result
+# The margins lie above the flow's, so that repair has work on a tile that met its own margin.
+MEASURE_HOLD_CASE_DB ?= $(ECU)/5_cts.odb
+hold_CASE = $(MEASURE)/cases/hold_area
+
+measure-hold-area-case:
+	@rm -rf $(hold_CASE) && mkdir -p $(hold_CASE)
+	env $(ecu_cts_ENV) BUILD_DIR=$(hold_CASE) THREADS=$(THREADS) CASE_SOURCE_DB=$(MEASURE_HOLD_CASE_DB) \
+	    CASE_DB=$(hold_CASE)/case.odb CASE_STAGE=cts CASE_HOLD_MARGINS='0.1 0.14' CASE_REMOVE=4 CASE_REMOVE_STAGE=cts \
+	    $(OPENROAD) -log $(hold_CASE)/repair.log tests/cases/hold_area_repair.tcl > /dev/null
+	@grep '^hold_record:\|^case:' $(hold_CASE)/repair.log
+	env HOLD_AREA_PCT=$(MEASURE_HOLD_AREA_PCT) HOLD_AREA_LEVELS='{$(hold_CASE)/case.odb $(hold_CASE)/hold_cells cts}' \
+	    $(OPENROAD) -log $(hold_CASE)/check.log scripts/hold_area.tcl > /dev/null
+	@grep '^hold_area: cts \|^PASS\|^MISS' $(hold_CASE)/check.log
+	@added=$$(awk '/^hold_record: cts,/ { sum += $$3 } END { print sum + 0 }' $(hold_CASE)/repair.log); \
+	    set -- $$(awk '/^hold_area: cts / { print $$3, $$4, $$5 }' $(hold_CASE)/check.log); \
+	    if [ "$$added" -gt 4 ] && [ "$$1" = "$$added" ] && [ "$$2" -eq $$((added - 4)) ] && [ "$$3" = 4 ]; then \
+	        echo "$@: $$added cells recorded, $$2 present and 4 removed, as the case made them"; \
+	    else echo "$@: the case recorded $$added cells and removed 4, the check found $$1 recorded, $$2 present, $$3 removed"; \
+	        exit 1; fi
 
 # Utilization
 measure-utilization:
@@ -136,11 +165,20 @@ current_BAD = $(OPENROAD_PYTHON) scripts/current_density.py --tech-lef $(TECH_LE
 measure-current-bad:
 	$(call bad_case,current_density_bad,$(current_BAD),^MISS current/ecu/VDD/Metal1:,5% of the Metal1 limit)
 
-# Pinout against the pin table
+# Pinout and pad list against the pin table
+MEASURE_PAD_LIST ?= doc/pads.rst
+
 measure-pinout:
 	@mkdir -p $(MEASURE)/logs
 	$(OPENROAD_PYTHON) scripts/pinout.py --db $(MEASURE_GSC_ODB) --table doc/interface.rst \
-	    --pins $(MEASURE_PINS) 2>&1 | tee $(MEASURE)/logs/pinout.log
+	    --pad-list $(MEASURE_PAD_LIST) --pins $(MEASURE_PINS) 2>&1 | tee $(MEASURE)/logs/pinout.log
+
+# Write the pad list from the chip database
+PAD_LIST_COMMIT ?=
+
+pad-list:
+	$(OPENROAD_PYTHON) scripts/pad_list.py --db $(MEASURE_GSC_ODB) --out doc/pads_table.rst \
+	    $(if $(PAD_LIST_COMMIT),--commit $(PAD_LIST_COMMIT))
 
 # The ring is fixed at the floorplan, so the placed chip serves for the bad case.
 pinout_BAD = $(OPENROAD_PYTHON) scripts/pinout.py --db $(BUILD_ROOT)/gsc/5_place.odb \
@@ -150,3 +188,12 @@ measure-pinout-bad:
 	$(call bad_case,pinout_bad,$(pinout_BAD),^MISS order/pin 9:,pins 9 and 10 swapped)
 	@test "$$(grep -c '^MISS' $(MEASURE)/logs/pinout_bad.log)" -eq 2 || \
 	    { echo "$@: the check missed more than pins 9 and 10"; exit 1; }
+
+pad_list_BAD = $(OPENROAD_PYTHON) scripts/pinout.py --db $(BUILD_ROOT)/gsc/5_place.odb --table doc/interface.rst \
+    --pad-list tests/cases/measure_pad_list_changed.rst --pins $(MEASURE_PINS)
+
+measure-pad-list-bad:
+	$(call bad_case,pad_list_bad,$(pad_list_BAD),^MISS padlist/pin 34:,pin 34 on a 4 mA pad and pin 70 named IOVSS)
+	@grep -q '^MISS padlist/pin 70:' $(MEASURE)/logs/pad_list_bad.log && \
+	    test "$$(grep -c '^MISS' $(MEASURE)/logs/pad_list_bad.log)" -eq 2 || \
+	    { echo "$@: the check did not miss exactly pins 34 and 70"; exit 1; }

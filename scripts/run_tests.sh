@@ -63,6 +63,7 @@ run_test signoff_ecu_timing_ir signoff run signoff/ecu.toml --only timing,ir,pow
 for check in flat-timing clock hold-area utilization ir current pinout; do
     run_test "measure_${check//-/_}_bad_case" make "measure-$check-bad" THREADS="$threads"
 done
+run_test measure_pad_list_bad_case make measure-pad-list-bad THREADS="$threads"
 run_test pinout_gsc make measure-pinout MEASURE_GSC_ODB=build/gsc/5_place.odb
 
 # Summary

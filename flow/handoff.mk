@@ -1,0 +1,223 @@
+# Hand-off views of both levels (doc/handoff.rst)
+#
+# make handoff writes the views of the tile and the chip into one folder with
+# a manifest, from what make signoff left, and reads each view back. It never
+# builds a stage: its views hang on keys of their own, hashes of the input
+# files (scripts/handoff_key.sh), and not on the stage keys or the stage
+# files, so make does not follow the inputs into the stage rules. Give
+# BUILD_ROOT, or the HANDOFF_* inputs, to hand off another build.
+
+HANDOFF ?= $(BUILD_ROOT)/handoff
+HANDOFF_WORK ?= $(BUILD_ROOT)/handoff_work
+
+# Inputs: the final databases and layouts of both levels, the tile's views
+# and sign-off's own extraction, on which timing was closed
+HANDOFF_GSC_ODB ?= $(BUILD_ROOT)/gsc/final.odb
+HANDOFF_GSC_GDS ?= $(BUILD_ROOT)/gsc/final.gds
+HANDOFF_ECU_ODB ?= $(BUILD_ROOT)/ecu/6_final.odb
+HANDOFF_ECU_GDS ?= $(BUILD_ROOT)/ecu/6_final.gds
+HANDOFF_ECU_VIEWS ?= $(BUILD_ROOT)/ecu/views
+HANDOFF_GSC_PARASITICS ?= $(BUILD_ROOT)/signoff/gsc/parasitics
+HANDOFF_ECU_PARASITICS ?= $(BUILD_ROOT)/signoff/ecu/parasitics
+HANDOFF_CORNERS ?= $(CORNERS)
+HANDOFF_MODES ?= func shift
+HANDOFF_TILE_COPIES ?= 6
+HANDOFF_BLACK_BOXES ?= bondpad_70x70
+HANDOFF_BLACK_BOX_LEFS ?= $(PLATFORM)/lef/bondpad_70x70.lef
+
+# Liberty of one corner: cells, pads and the chip's SRAMs
+handoff_slow_PADS := slow_1p08V_3p0V_125C
+handoff_typ_PADS := typ_1p2V_3p3V_25C
+handoff_fast_PADS := fast_1p32V_3p6V_m40C
+handoff_pad_lib = $(PLATFORM)/lib/sg13g2_io_$(handoff_$(1)_PADS).lib
+handoff_libs = $(call cell_lib,$(1)) $(call handoff_pad_lib,$(1)) $(call sram_libs,$(1),$(gsc_MACROS))
+handoff_tile_lib = $(HANDOFF_ECU_VIEWS)/ecu_$($(1)_CELLS).lib
+
+# The views, by file name in the folder
+handoff_corner_names = $(foreach corner,$(HANDOFF_CORNERS),$($(corner)_CELLS))
+HANDOFF_FILES := gsc.gds ecu.gds gsc.lef ecu.lef gsc.v ecu.v \
+    $(foreach level,gsc ecu,$(foreach name,$(handoff_corner_names),$(level)_$(name).lib)) \
+    $(foreach level,gsc ecu,$(foreach name,$(handoff_corner_names),$(level)_$(name).spef)) \
+    $(foreach level,gsc ecu,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+
+# Manifest rows: FILE,LEVEL,VIEW,CORNER,MODE,SOURCE
+handoff_ENTRIES := gsc.gds,gsc,gds,,,$(HANDOFF_GSC_GDS) ecu.gds,ecu,gds,,,$(HANDOFF_ECU_GDS) \
+    gsc.lef,gsc,lef,,,$(HANDOFF_GSC_ODB) ecu.lef,ecu,lef,,,$(HANDOFF_ECU_VIEWS)/ecu.lef \
+    gsc.v,gsc,netlist,,,$(HANDOFF_GSC_ODB)+$(HANDOFF_ECU_ODB) ecu.v,ecu,netlist,,,$(HANDOFF_ECU_ODB) \
+    $(foreach corner,$(HANDOFF_CORNERS),gsc_$($(corner)_CELLS).lib,gsc,liberty,$($(corner)_CELLS),func,$(HANDOFF_GSC_ODB)+$(call handoff_tile_lib,$(corner))+$(HANDOFF_GSC_PARASITICS)/$($(corner)_CELLS).spef+constraints/gsc_func.sdc \
+        ecu_$($(corner)_CELLS).lib,ecu,liberty,$($(corner)_CELLS),func,$(call handoff_tile_lib,$(corner)) \
+        gsc_$($(corner)_CELLS).spef,gsc,spef,$($(corner)_CELLS),,$(HANDOFF_GSC_PARASITICS)/$($(corner)_CELLS).spef \
+        ecu_$($(corner)_CELLS).spef,ecu,spef,$($(corner)_CELLS),,$(HANDOFF_ECU_PARASITICS)/$($(corner)_CELLS).spef) \
+    $(foreach level,gsc ecu,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc,$(level),sdc,,$(mode),constraints/$(level)_$(mode).sdc))
+
+# Every input, checked before any view is written, so that a missing or
+# empty one stops the hand-off at once, named with all the others
+handoff_INPUT_FILES = $(sort $(foreach var,$(filter handoff_%_INPUTS,$(.VARIABLES)),$($(var))))
+
+.PHONY: handoff-inputs
+handoff-inputs:
+	@missing=0; for input in $(handoff_INPUT_FILES); do \
+	    if [ ! -e $$input ]; then echo "handoff: $$input is missing"; missing=$$((missing + 1)); \
+	    elif [ ! -s $$input ]; then echo "handoff: $$input is empty"; missing=$$((missing + 1)); fi; \
+	done; \
+	if [ $$missing -gt 0 ]; then \
+	    echo "handoff: $$missing inputs missing or empty, so no view is written; the hand-off reads what make signoff left under $(BUILD_ROOT)"; \
+	    exit 1; fi
+
+# Keys
+# Call as $(eval $(call handoff_key,NAME)), with handoff_NAME_INPUTS and handoff_NAME_ENV set.
+define handoff_key
+$(HANDOFF_WORK)/keys/$(1).key: FORCE | handoff-inputs
+	@scripts/handoff_key.sh $$@ $$(call quote,$$(handoff_$(1)_ENV)) $$(handoff_$(1)_INPUTS)
+endef
+
+# Copied views: the layouts, the tile's abstract and Liberty, sign-off's
+# parasitics and the constraints
+# Call as $(call handoff_copy,NAME,SOURCE,FILE).
+define handoff_copy
+handoff_copy_$(1)_INPUTS := $(2)
+$(HANDOFF_WORK)/keys/copy_$(1).key: FORCE | handoff-inputs
+	@scripts/handoff_key.sh $$@ copy $(2)
+$(HANDOFF)/$(3): $(HANDOFF_WORK)/keys/copy_$(1).key
+	@mkdir -p $$(@D)
+	cp $(2) $$@
+endef
+$(eval $(call handoff_copy,gsc_gds,$(HANDOFF_GSC_GDS),gsc.gds))
+$(eval $(call handoff_copy,ecu_gds,$(HANDOFF_ECU_GDS),ecu.gds))
+$(eval $(call handoff_copy,ecu_lef,$(HANDOFF_ECU_VIEWS)/ecu.lef,ecu.lef))
+$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_copy,ecu_lib_$(corner),$(call handoff_tile_lib,$(corner)),ecu_$($(corner)_CELLS).lib))\
+    $(eval $(call handoff_copy,gsc_spef_$(corner),$(HANDOFF_GSC_PARASITICS)/$($(corner)_CELLS).spef,gsc_$($(corner)_CELLS).spef))\
+    $(eval $(call handoff_copy,ecu_spef_$(corner),$(HANDOFF_ECU_PARASITICS)/$($(corner)_CELLS).spef,ecu_$($(corner)_CELLS).spef)))
+$(foreach level,gsc ecu,$(foreach mode,$(HANDOFF_MODES),\
+    $(eval $(call handoff_copy,$(level)_sdc_$(mode),constraints/$(level)_$(mode).sdc,$(level)_$(mode).sdc))))
+
+# Netlists from the final databases
+# The chip's file holds the chip, with the tile as a cell, and then the tile's module.
+handoff_VIEWS_RUN = $(OPENROAD) -log $(HANDOFF_WORK)/logs/$(1).log scripts/handoff_views.tcl > /dev/null || \
+    { tail -n 20 $(HANDOFF_WORK)/logs/$(1).log; exit 1; }; grep '^handoff-views' $(HANDOFF_WORK)/logs/$(1).log
+
+handoff_gsc_netlist_INPUTS = $(HANDOFF_GSC_ODB) scripts/handoff_views.tcl
+handoff_gsc_netlist_ENV = HANDOFF_VIEW=netlist HANDOFF_DB=$(HANDOFF_GSC_ODB) HANDOFF_TOP=gsc
+$(eval $(call handoff_key,gsc_netlist))
+
+handoff_ecu_netlist_INPUTS = $(HANDOFF_ECU_ODB) scripts/handoff_views.tcl
+handoff_ecu_netlist_ENV = HANDOFF_VIEW=netlist HANDOFF_DB=$(HANDOFF_ECU_ODB) HANDOFF_TOP=ecu
+$(eval $(call handoff_key,ecu_netlist))
+
+$(HANDOFF_WORK)/gsc_top.v: $(HANDOFF_WORK)/keys/gsc_netlist.key
+	@mkdir -p $(HANDOFF_WORK)/logs
+	env $(handoff_gsc_netlist_ENV) HANDOFF_OUT=$@ $(call handoff_VIEWS_RUN,gsc_netlist)
+
+$(HANDOFF)/ecu.v: $(HANDOFF_WORK)/keys/ecu_netlist.key
+	@mkdir -p $(HANDOFF_WORK)/logs
+	env $(handoff_ecu_netlist_ENV) HANDOFF_OUT=$@ $(call handoff_VIEWS_RUN,ecu_netlist)
+
+$(HANDOFF)/gsc.v: $(HANDOFF_WORK)/gsc_top.v $(HANDOFF)/ecu.v
+	cat $^ > $@
+
+# Chip abstract
+handoff_gsc_lef_INPUTS = $(HANDOFF_GSC_ODB) scripts/handoff_views.tcl
+handoff_gsc_lef_ENV = HANDOFF_VIEW=lef HANDOFF_DB=$(HANDOFF_GSC_ODB) HANDOFF_TOP=gsc
+$(eval $(call handoff_key,gsc_lef))
+
+$(HANDOFF)/gsc.lef: $(HANDOFF_WORK)/keys/gsc_lef.key
+	@mkdir -p $(HANDOFF_WORK)/logs $(@D)
+	env $(handoff_gsc_lef_ENV) HANDOFF_OUT=$@ $(call handoff_VIEWS_RUN,gsc_lef)
+
+# Chip timing models, one corner a session
+# Each session reads the corner's Liberty with the tile's, the chip netlist,
+# sign-off's parasitics of the corner and the functional constraints less the
+# board's drivers and the forwarded clocks (scripts/handoff_liberty.tcl).
+handoff_STA = sta -no_init -no_splash -exit -threads $(THREADS)
+
+define handoff_liberty
+handoff_gsc_lib_$(1)_LIBS = $(call handoff_libs,$(1)) $(call handoff_tile_lib,$(1))
+handoff_gsc_lib_$(1)_INPUTS = $$(handoff_gsc_lib_$(1)_LIBS) $(HANDOFF_GSC_PARASITICS)/$($(1)_CELLS).spef \
+    constraints/gsc_func.sdc scripts/handoff_liberty.tcl scripts/flat_session.tcl
+handoff_gsc_lib_$(1)_ENV = HANDOFF_CORNER=$($(1)_CELLS) HANDOFF_LIBS='$$(handoff_gsc_lib_$(1)_LIBS)' \
+    HANDOFF_SPEF=$(HANDOFF_GSC_PARASITICS)/$($(1)_CELLS).spef HANDOFF_SDC=constraints/gsc_func.sdc \
+    HANDOFF_BLACK_BOXES='$(HANDOFF_BLACK_BOXES)'
+$$(eval $$(call handoff_key,gsc_lib_$(1)))
+
+$(HANDOFF)/gsc_$($(1)_CELLS).lib: $(HANDOFF_WORK)/keys/gsc_lib_$(1).key $(HANDOFF_WORK)/gsc_top.v
+	@mkdir -p $(HANDOFF_WORK)/logs $$(@D)
+	env $$(handoff_gsc_lib_$(1)_ENV) HANDOFF_NETLIST=$(HANDOFF_WORK)/gsc_top.v \
+	    HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/gsc_func_model_$(1).sdc HANDOFF_OUT=$$@ \
+	    $(handoff_STA) scripts/handoff_liberty.tcl > $(HANDOFF_WORK)/logs/gsc_lib_$(1).log 2>&1 || \
+	    { grep -v '^Warning' $(HANDOFF_WORK)/logs/gsc_lib_$(1).log | tail -n 20; exit 1; }
+	@grep '^handoff-liberty' $(HANDOFF_WORK)/logs/gsc_lib_$(1).log
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(corner))))
+
+# Manifest, written on every run for the commit in hand
+$(HANDOFF)/MANIFEST.tsv: $(HANDOFF_VIEWS) FORCE
+	@python3 scripts/handoff_manifest.py write --dir $(HANDOFF) --build-root $(BUILD_ROOT) \
+	    $(foreach entry,$(handoff_ENTRIES),--entry $(call quote,$(entry)))
+
+# Read-back of every view (scripts/handoff_check.sh)
+# The constraints are read at the slow corner, with that corner's parasitics.
+HANDOFF_CHECK_DIR ?= $(HANDOFF)
+HANDOFF_CHECK_JOBS ?= $(THREADS)
+handoff_CHECK_ENV = HANDOFF_FILES='$(HANDOFF_FILES)' HANDOFF_CHECK_JOBS=$(HANDOFF_CHECK_JOBS) \
+    HANDOFF_CHECK_SDC_CORNER=$(slow_CELLS) \
+    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_CHECK_LIBS_$($(corner)_CELLS)='$(call handoff_libs,$(corner))') \
+    HANDOFF_TECH_LEF=$(TECH_LEF) HANDOFF_BLACK_BOXES='$(HANDOFF_BLACK_BOXES)' \
+    HANDOFF_BLACK_BOX_LEFS='$(HANDOFF_BLACK_BOX_LEFS)' HANDOFF_TILE_COPIES=$(HANDOFF_TILE_COPIES) PYTHON_EXE=$(PYTHON_EXE)
+handoff_check = env $(handoff_CHECK_ENV) HANDOFF_CHECK_LOGS=$(2) scripts/handoff_check.sh $(1)
+
+# The chip's timing model against the flat chip, port by port, at one corner
+# (doc/handoff.rst): both sides read the hand-off folder and its func SDC.
+HANDOFF_COMPARE_CORNER ?= slow
+handoff_compare_name = $($(HANDOFF_COMPARE_CORNER)_CELLS)
+handoff_COMPARE_ENV = CHECK_NAME=compare CHECK_TOP=gsc CHECK_NETLIST=$(HANDOFF_CHECK_DIR)/gsc.v \
+    CHECK_VIEW=$(HANDOFF_CHECK_DIR)/gsc_func.sdc CHECK_LIBS='$(call handoff_libs,$(HANDOFF_COMPARE_CORNER))' \
+    CHECK_SPEF=$(HANDOFF_CHECK_DIR)/gsc_$(handoff_compare_name).spef \
+    CHECK_TILE=ecu CHECK_TILE_SPEF=$(HANDOFF_CHECK_DIR)/ecu_$(handoff_compare_name).spef \
+    CHECK_TILE_COPIES=$(HANDOFF_TILE_COPIES) CHECK_BLACK_BOXES='$(HANDOFF_BLACK_BOXES)' \
+    CHECK_WORK=$(HANDOFF_WORK)/compare COMPARE_MODEL=$(HANDOFF_CHECK_DIR)/gsc_$(handoff_compare_name).lib
+
+.PHONY: handoff-compare
+handoff-compare:
+	@mkdir -p $(HANDOFF_WORK)/compare
+	@for side in flat model; do \
+	    env $(handoff_COMPARE_ENV) COMPARE_SIDE=$$side COMPARE_OUT=$(HANDOFF_WORK)/compare/$$side.txt \
+	        $(handoff_STA) scripts/handoff_compare.tcl > $(HANDOFF_WORK)/compare/$$side.log 2>&1 || \
+	        { grep -v '^Warning' $(HANDOFF_WORK)/compare/$$side.log | tail -n 5; exit 1; }; \
+	done
+	@python3 scripts/handoff_compare.py --flat $(HANDOFF_WORK)/compare/flat.txt \
+	    --model $(HANDOFF_WORK)/compare/model.txt --corner $(handoff_compare_name) | \
+	    tee $(HANDOFF_WORK)/compare/$(handoff_compare_name).txt
+
+.PHONY: handoff handoff-views handoff-check handoff-check-bad
+
+handoff-views: $(HANDOFF)/MANIFEST.tsv
+
+# Build the views and the manifest, then read each view back
+handoff: handoff-views
+	@echo "handoff: reading the views in $(HANDOFF) back"
+	@$(call handoff_check,$(HANDOFF),$(HANDOFF_WORK)/check)
+	@echo "handoff: the views are in $(HANDOFF), listed in $(HANDOFF)/MANIFEST.tsv"
+
+# Read back a folder as it stands, built or not
+handoff-check:
+	@$(call handoff_check,$(HANDOFF_CHECK_DIR),$(HANDOFF_WORK)/check)
+
+# The read-back of a copy of the folder whose tile LEF is empty must fail on
+# that LEF and on the manifest, and on nothing else.
+handoff_BAD_DIR = $(HANDOFF_WORK)/bad_empty_lef
+handoff_BAD = $(call handoff_check,$(handoff_BAD_DIR),$(HANDOFF_WORK)/check_bad)
+
+handoff-check-bad: $(HANDOFF)/MANIFEST.tsv
+	@rm -rf $(handoff_BAD_DIR)
+	@mkdir -p $(handoff_BAD_DIR)
+	@for file in $(HANDOFF)/*; do ln -s $(abspath $(HANDOFF))/$${file##*/} $(handoff_BAD_DIR)/; done
+	@rm $(handoff_BAD_DIR)/ecu.lef
+	@: > $(handoff_BAD_DIR)/ecu.lef
+	@echo "$@: $(handoff_BAD_DIR) holds the hand-off with an empty ecu.lef"
+	$(call bad_case,handoff_check_bad,$(handoff_BAD),^FAIL ecu.lef: empty,an empty ecu.lef)
+	@test "$$(grep -c '^FAIL' $(MEASURE)/logs/handoff_check_bad.log)" -eq 2 && \
+	    grep -q '^FAIL MANIFEST.tsv: ecu.lef is empty' $(MEASURE)/logs/handoff_check_bad.log || \
+	    { echo "$@: the check failed on more than ecu.lef and the manifest"; exit 1; }
+	@grep '^FAIL' $(MEASURE)/logs/handoff_check_bad.log
