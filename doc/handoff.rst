@@ -1,12 +1,108 @@
 GSC hand-off views
 ==================
 
-``make handoff`` collects the views of the chip ``gsc`` and of its hardened
-tile ``ecu`` in one folder, ``build/handoff``, with a manifest, and then reads
-each view back into a tool. It works from what ``make signoff`` left and never
-builds a stage of the flow. The figures in this document come from a
-development run on run 10's databases (see `Figures of run 10`_), and will be
-refreshed after the final run.
+The hand-off is one folder, ``build/handoff``, that holds the views of the
+chip ``gsc`` and of its hardened tile ``ecu``: the layouts, the abstracts, the
+netlists, a timing model of each level at each corner, the parasitics on
+which timing was closed and the constraints of both modes. A manifest lists
+every view with its size and checksum. ``make handoff`` writes the folder
+from what ``make signoff`` left, and then reads each view back into a tool.
+It never builds a stage of the flow. The figures in this guide come from a
+development run on the databases of run 10 (see `Figures of run 10`_).
+
+The views
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made from
+   * - ``gsc.gds``
+     - The layout of the chip, with top cell ``gsc``, the seal ring of the
+       kit and the metal and active fill.
+     - A copy of ``build/gsc/final.gds``
+   * - ``ecu.gds``
+     - The layout of the tile, with top cell ``ecu``. It has no fill of its
+       own, because the fill of the chip covers it.
+     - A copy of ``build/ecu/6_final.gds``
+   * - ``gsc.lef``
+     - The abstract of the chip, with the die, the 56 signal pins and the
+       four supplies on the bond pads (TopMetal2). Every layer is
+       obstructed.
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+   * - ``ecu.lef``
+     - The abstract of the tile.
+     - A copy of the view from the tile flow
+   * - ``gsc.v``
+     - The netlist of the chip with the tile as a cell, followed in the same
+       file by the module ``ecu`` (the contents of ``ecu.v``).
+     - ``write_verilog`` on the final databases
+   * - ``ecu.v``
+     - The netlist of the tile.
+     - ``write_verilog`` on the final database
+   * - ``gsc_CORNER.lib``
+     - The timing model of the chip in functional mode, one for each corner.
+     - ``write_timing_model``, one corner a session
+   * - ``ecu_CORNER.lib``
+     - The timing model of the tile in functional mode, one for each corner.
+     - A copy of the view from the tile flow
+   * - ``gsc_CORNER.spef``, ``ecu_CORNER.spef``
+     - The parasitics of each level, on which timing was closed.
+     - A copy of the extraction made by sign-off
+   * - ``gsc_MODE.sdc``, ``ecu_MODE.sdc``
+     - The constraints of the modes ``func`` and ``shift``.
+     - A copy of ``constraints/``
+   * - ``MANIFEST.tsv``
+     - The list of the views.
+     - ``scripts/handoff_manifest.py``
+
+CORNER stands for ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
+``fast_1p32V_m40C``. These are the names of the standard-cell corners, and
+the pads and SRAMs of the same corner are read with them.
+
+Netlists
+~~~~~~~~
+
+The netlists leave out the cells that have no signal pin, which are the
+fill, the pad spacers and corners, and the supply pads. Sign-off's own
+export does the same, so the names in the netlists match its parasitics. For
+run 10 the chip netlist is byte for byte the same as sign-off's export. The
+bond pads stay in, with no timing and no Liberty.
+
+The four supply bond pads connect to ``VDD``, ``VSS``, ``IOVDD`` and
+``IOVSS``. A netlist without supplies does not declare these nets, so Verilog
+makes them implicit wires and Yosys warns about them. No netlist with
+supplies is handed off.
+
+Parasitics
+~~~~~~~~~~
+
+Sign-off extracts each level once with OpenRCX and writes one file for each
+corner. The files differ only in ``*C_UNIT``, which is 1.12 pF at slow, 1 pF
+at typ and 0.88 pF at fast. You read the file of the chip at the top and the
+file of the tile under each of the six copies
+(``read_spef -path u_core.g_unit[N].u_ecu``), as ``scripts/flat_session.tcl``
+does.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files are copies of ``constraints/`` as the work tree holds them when
+you run the hand-off. For a release, run ``make signoff`` and ``make
+handoff`` from one clean commit, so that the constraints are the ones that
+timing was closed on. The files of the tile source sign-off's own SDC
+procedures for ``at_mean_arrival``, which are not in the folder. Without
+them you must set the port budgets of the tile by hand.
+
+Tile views
+~~~~~~~~~~
+
+The LEF and Liberty of the tile come unchanged from the tile flow (``make
+views-ecu``). The Liberty was written from the tile flow's own extraction of
+the routed tile, not from sign-off's. It lists ``VDD`` and ``VSS`` as plain
+input pins without timing, and the netlists do not have these pins.
 
 Building the folder
 -------------------
@@ -19,212 +115,53 @@ Building the folder
    make handoff-check-bad       # the read-back must fail on an empty view
    make handoff-compare         # the chip's timing model against the flat chip
 
-``make handoff BUILD_ROOT=DIR`` hands off another build. Each input is a make
-variable with a default under ``$(BUILD_ROOT)``, which you can also set on its
-own:
+To hand off another build, give ``BUILD_ROOT=DIR``. Each input is also a make
+variable with a default under ``$(BUILD_ROOT)``, and you can set it on its
+own.
 
 .. list-table::
    :header-rows: 1
 
    * - Variable
      - Default
-     - What it is
+     - Contents
    * - ``HANDOFF_GSC_ODB``
      - ``build/gsc/final.odb``
-     - the chip's final database
+     - Final database of the chip
    * - ``HANDOFF_GSC_GDS``
      - ``build/gsc/final.gds``
-     - the chip's layout, with seal ring and fill
+     - Layout of the chip, with seal ring and fill
    * - ``HANDOFF_ECU_ODB``, ``HANDOFF_ECU_GDS``
      - ``build/ecu/6_final.odb``, ``build/ecu/6_final.gds``
-     - the tile's final database and layout
+     - Final database and layout of the tile
    * - ``HANDOFF_ECU_VIEWS``
      - ``build/ecu/views``
-     - the tile's LEF and Liberty from the tile flow
+     - LEF and Liberty of the tile from the tile flow
    * - ``HANDOFF_GSC_PARASITICS``, ``HANDOFF_ECU_PARASITICS``
      - ``build/signoff/gsc/parasitics``, ``build/signoff/ecu/parasitics``
-     - sign-off's own extraction, ``CORNER.spef``
+     - Sign-off's own extraction, in ``CORNER.spef``
    * - ``HANDOFF``, ``HANDOFF_WORK``
      - ``build/handoff``, ``build/handoff_work``
-     - the folder, and the logs and files in between
+     - The folder, and the logs and intermediate files
 
-Before any view is written, every input is checked. A missing or empty input
-stops the hand-off with its name (``handoff: ... is missing``), and so does a
-view that comes out empty, when the manifest is written. The views do not
-depend on the flow's stage keys or stage files. Each view has a key of its
-own, a hash of its input files and settings (``scripts/handoff_key.sh``), so
-make never follows an input into the stage rules that made it, and a view is
-written again only when an input's content changes. ``make -n handoff`` lists
-hand-off steps alone.
+Every input is checked before any view is written. A missing or empty input
+stops the hand-off with its name (``handoff: ... is missing``). A view that
+comes out empty stops it when the manifest is written.
 
-The views
----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - What it is
-     - Made from
-   * - ``gsc.gds``
-     - the chip's layout: top cell ``gsc``, with the kit's seal ring and the
-       metal and active fill
-     - a copy of ``build/gsc/final.gds``
-   * - ``ecu.gds``
-     - the tile's layout, top cell ``ecu``, without fill: the chip's fill
-       covers it
-     - a copy of ``build/ecu/6_final.gds``
-   * - ``gsc.lef``
-     - the chip's abstract: the die, the 56 signal pins and the four
-       supplies on the bond pads (TopMetal2), every layer obstructed
-     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
-   * - ``ecu.lef``
-     - the tile's abstract
-     - a copy of the tile flow's view
-   * - ``gsc.v``
-     - the chip's netlist with the tile as a cell, followed in the same file
-       by the module ``ecu``, which is ``ecu.v``
-     - ``write_verilog`` on the final databases
-   * - ``ecu.v``
-     - the tile's netlist
-     - ``write_verilog`` on the final database
-   * - ``gsc_CORNER.lib``
-     - the chip's timing model at each corner, functional mode
-     - ``write_timing_model``, one corner a session (below)
-   * - ``ecu_CORNER.lib``
-     - the tile's timing model at each corner, functional mode
-     - a copy of the tile flow's view
-   * - ``gsc_CORNER.spef``, ``ecu_CORNER.spef``
-     - parasitics of each level, on which timing was closed
-     - a copy of sign-off's extraction
-   * - ``gsc_MODE.sdc``, ``ecu_MODE.sdc``
-     - constraints of the modes ``func`` and ``shift``
-     - a copy of ``constraints/``
-   * - ``MANIFEST.tsv``
-     - the list of the views
-     - ``scripts/handoff_manifest.py``
-
-The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``: the standard cells' names, also used for the pads and
-SRAMs of the same corner.
-
-Netlists
-   The netlists leave out the cells that have no signal pin: fill, pad
-   spacers and corners, and the supply pads. Sign-off's own export does the
-   same, so the names are those of its parasitics. For run 10, the chip
-   netlist is byte for byte sign-off's. The bond pads stay in, with no timing
-   and no Liberty. The four supply bond pads connect to ``VDD``, ``VSS``,
-   ``IOVDD`` and ``IOVSS``. These nets are not declared in a netlist without
-   supplies, so Verilog makes them implicit wires (Yosys warns). No netlist
-   with supplies is handed off.
-
-Parasitics
-   Sign-off extracts each level once, with OpenRCX, and gives each corner its
-   own file. The files differ only in ``*C_UNIT``: 1.12 pF at slow, 1 pF at
-   typ and 0.88 pF at fast. Read the chip's file at the top and the tile's
-   under each of the six copies (``read_spef -path u_core.g_unit[N].u_ecu``),
-   as ``scripts/flat_session.tcl`` does.
-
-Constraints
-   The SDC files are copies of ``constraints/`` as the work tree holds them
-   at hand-off time. In a release, run ``make signoff`` and ``make handoff``
-   from one clean commit, so that the constraints are those that timing was
-   closed on. The tile's files source sign-off's ``/opt/signoff/sdc.tcl`` for
-   ``at_mean_arrival``, which is not in the folder: a user without that file
-   must set the tile's port budgets by hand.
-
-Tile views
-   The tile's LEF and Liberty come from the tile flow (``make views-ecu``) as
-   they are. Its Liberty was written from the tile flow's own extraction of
-   the routed tile, not from sign-off's. It lists ``VDD`` and ``VSS`` as plain
-   input pins without timing, which the netlists do not have.
-
-The chip's timing model
------------------------
-
-Each corner is written in an OpenSTA session of its own
-(``scripts/handoff_liberty.tcl``), because with several corners loaded a
-written fast view gets the slow delays. A session reads:
-
-- the corner's Liberty of cells, pads and SRAMs, and the tile's Liberty of
-  the same corner, so that each copy of the tile is a cell;
-- the chip netlist;
-- sign-off's chip parasitics of the corner, checked as the flat session
-  checks them;
-- the chip's functional constraints, with propagated clocks.
-
-It then runs ``write_timing_model -library_name gsc_CORNER -cell_name gsc``.
-The constraints are changed in two ways, in the copy that the session reads
-(``build/handoff_work/gsc_func_model_CORNER.sdc``, with each line it leaves
-out kept as a comment):
-
-- ``set_driving_cell`` is left out. ``write_timing_model`` counts a port's
-  driving cell into every arc from that port, and the clock port's driver
-  into every clocked arc. The tile's views are written without drivers for
-  the same reason. The user's own drivers then come on top.
-- The generated clocks ``res_clk`` and ``chg_clk`` are left out, and so are
-  the output delays that name them. These clocks sit on output ports, and
-  the model then turns each port's arcs into arcs from the port to itself,
-  with negative delays. Without them, the two ports get ``rising_edge`` and
-  ``falling_edge`` arcs from ``clk``, the clock they forward. The model sets
-  every port delay aside in any case. In run 10 at slow, every other pin of
-  the model came out the same either way.
-
-For an arc from a clock edge to an output, ``write_timing_model`` writes both
-output transitions. For a transition that no path makes, it fills in a value
-that it never set, and that value changes from run to run. The forwarded
-clocks leave the core inverted, so clk's rising edge makes only a falling
-``res_clk``. After writing, the session therefore takes out the tables of
-each transition that it finds no path for: 8 tables, all on ``res_clk`` and
-``chg_clk``. The log lists them. The model also writes a pin's arcs in an
-order that changes from run to run, so the session sorts each pin's timing
-groups. The same timing then gives the same file and the same checksum.
-
-What the model carries, and what it does not:
-
-- setup and hold checks of the inputs against ``clk`` and ``ev_clk``, and
-  arcs from those clocks to the outputs, each with its clock's insertion
-  delay inside;
-- no on-chip variation: ``write_timing_model`` sets the SDC's 5% derates
-  aside, so apply your own;
-- functional mode only, with ``test_mode`` and ``scan_en`` held at 0;
-- no path exceptions. Where the SDC bounds a port with
-  ``set_max_delay -ignore_clock_latency`` (``rst_n``, ``drop_sync``,
-  ``stream_rdy``, ``fault``, and the ``ev_clk``-to-``clk`` crossing), the
-  model still counts the insertion delay. It is then optimistic by up to
-  about 4 ns on those inputs and pessimistic on ``fault``. Use the flat views
-  (netlists, SPEF, SDC) for those ports.
-
-``make handoff-compare`` times the hand-off's func SDC once on the flat chip
-and once on a wrapper that holds the model, and prints each port's worst
-slack both ways. Set ``HANDOFF_COMPARE_CORNER`` (slow, typ or fast) to choose
-the corner.
-
-The manifest
-------------
-
-``MANIFEST.tsv`` is tab-separated, with header lines starting with ``#``: the
-commit (``git rev-parse HEAD``), the state of the work tree (``clean``, or
-``dirty`` with the number of changed paths and the first few), the time
-written and ``BUILD_ROOT``. Then comes one row for each view, with these
-columns:
-
-``file``, ``bytes``, ``sha256``, ``level``, ``view`` (gds, lef, netlist,
-liberty, spef, sdc), ``corner``, ``mode``, ``commit``, ``source``
-
-A dash stands for no corner or no mode. In the ``commit`` column, ``-dirty``
-follows a commit whose work tree had changes. ``source`` names the files that
-a view comes from. The manifest is written again on each ``make handoff``,
-for the commit in hand. Writing it fails if a view is missing or empty, or if
-the folder holds a file that is not a view.
+The views do not depend on the stage keys or stage files of the flow. Each
+view has a key of its own, which is a hash of its input files and settings
+(``scripts/handoff_key.sh``). Make therefore never follows an input into the
+stage rules that made it, and a view is written again only when the content
+of an input changes. ``make -n handoff`` lists hand-off steps alone.
 
 Read-back
 ---------
 
-``make handoff-check`` (the last step of ``make handoff``) prints one line for
-each view, ``PASS file: ...`` or ``FAIL file: ...``, and then ``N passed, M
-failed``. It exits 1 if any view fails. A view that is missing or empty fails
-without a tool being run. Logs are in ``build/handoff_work/check``.
+``make handoff-check`` is the last step of ``make handoff``. It prints one
+line for each view, either ``PASS file: ...`` or ``FAIL file: ...``, and then
+the numbers of views that passed and failed. It exits 1 if any view fails. A
+view that is missing or empty fails without a tool being run. The logs are
+in ``build/handoff_work/check``.
 
 .. list-table::
    :header-rows: 1
@@ -235,65 +172,173 @@ without a tool being run. Logs are in ``build/handoff_work/check``.
      - Not checked
    * - ``MANIFEST.tsv``
      - ``scripts/handoff_manifest.py``
-     - every view listed; each file present, not empty, of its listed size
-       and sha256; no unlisted file; one commit
-     - that the commit built the databases
+     - Every view is listed. Each listed file is present, is not empty and
+       has its listed size and sha256. No file is unlisted, and the rows
+       name one commit.
+     - That the commit built the databases
    * - ``gsc.gds``, ``ecu.gds``
      - KLayout (``$PYTHON_EXE``, ``klayout.db``)
-     - one top cell named for the level; for the chip, the seal ring
-       (EdgeSeal) inside the die and around every cell, fill (datatype 22)
-       in the top cell, and six copies of ``ecu``
+     - There is one top cell, named for the level. For the chip, the seal
+       ring (EdgeSeal) lies inside the die and around every cell, the top
+       cell holds fill (datatype 22), and there are six copies of ``ecu``.
      - DRC, LVS and density, which sign-off runs
    * - ``gsc.lef``, ``ecu.lef``
      - OpenROAD ``read_lef``, after the technology LEF
-     - one macro named for the level; its signal pins are the netlist's
-       ports; its size
-     - pin shapes against the GDS
+     - There is one macro, named for the level. Its signal pins are the
+       ports of the netlist, and its size is reported.
+     - Pin shapes against the GDS
    * - ``gsc.v``, ``ecu.v``
-     - Yosys ``read_verilog``, with the kit's cells black boxes from their
-       Liberty and the bond pad from its LEF, then ``hierarchy -check -top``
-     - every cell known; for the chip, six copies of ``ecu``, whose module
-       the file defines
-     - function: sign-off's equivalence check covers it
+     - Yosys ``read_verilog`` with the cells of the kit as black boxes from
+       their Liberty and the bond pad from its LEF, then ``hierarchy -check
+       -top``
+     - Every cell is known. The chip holds six copies of ``ecu``, whose
+       module the file defines.
+     - Function, which is left to sign-off's equivalence check
    * - ``gsc_CORNER.lib``
      - OpenSTA ``read_liberty``, and a wrapper netlist with one copy timed
        with ``gsc_func.sdc``
-     - the cell, its pins against the netlist's ports, constrained paths
-       through it
-     - accuracy, which ``make handoff-compare`` reports without a verdict
+     - The cell, its pins against the ports of the netlist, and constrained
+       paths through it
+     - Accuracy, which ``make handoff-compare`` reports without a verdict
    * - ``ecu_CORNER.lib``
      - OpenSTA ``read_liberty``, and a wrapper timed with a 10 ns clock and
        zero port budgets
-     - the cell, its pins (plus ``VDD`` and ``VSS``), constrained paths
-     - the tile's own SDC, whose budgets measure the tile's registers
+     - The cell, its pins (plus ``VDD`` and ``VSS``) and constrained paths
+     - The SDC of the tile, whose budgets measure the registers of the tile
    * - ``gsc_CORNER.spef``
      - OpenSTA ``read_spef`` on ``gsc.v``, with ``ecu_CORNER.spef`` under
        each copy of the tile
-     - the design name; every driver with loads annotated, as in the flat
-       session
-     - the RC values themselves
+     - The design name, and that every driver with loads is annotated, as in
+       the flat session
+     - The RC values themselves
    * - ``ecu_CORNER.spef``
      - OpenSTA ``read_spef`` on ``ecu.v``
-     - as for the chip
-     - the RC values themselves
+     - As for the chip
+     - The RC values themselves
    * - ``gsc_MODE.sdc``, ``ecu_MODE.sdc``
-     - OpenSTA ``read_sdc`` on the level's netlist with its slow parasitics
-     - no warnings; clocks defined; constrained paths (the worst slacks are
-       printed)
-     - the typ and fast corners
+     - OpenSTA ``read_sdc`` on the netlist of the level with its slow
+       parasitics
+     - There are no warnings, clocks are defined and paths are constrained.
+       The worst slacks are printed.
+     - The typ and fast corners
 
-``make handoff-check-bad`` copies the folder as links, with ``ecu.lef``
-replaced by an empty file. It passes only when the read-back fails with
-``FAIL ecu.lef: empty`` and no other line fails except the manifest's (after
-the project's ``bad_case`` pattern, log in
-``build/measure/logs/handoff_check_bad.log``).
+``make handoff-check-bad`` shows that the read-back fails on a bad view. It
+copies the folder as links, replaces ``ecu.lef`` with an empty file and reads
+the copy back. It passes only when the read-back fails with ``FAIL ecu.lef:
+empty`` and no other line fails except the one of the manifest. The target
+follows the project's ``bad_case`` pattern, and its log is
+``build/measure/logs/handoff_check_bad.log``.
+
+The manifest
+------------
+
+``MANIFEST.tsv`` is a tab-separated file. Its header lines start with ``#``
+and give the commit (``git rev-parse HEAD``), the state of the work tree, the
+time of writing and ``BUILD_ROOT``. The state is ``clean``, or ``dirty`` with
+the number of changed paths and the first few of them. One row follows for
+each view, with these columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``file``
+     - File name in the folder
+   * - ``bytes``
+     - Size in bytes
+   * - ``sha256``
+     - Checksum
+   * - ``level``
+     - ``gsc`` or ``ecu``
+   * - ``view``
+     - ``gds``, ``lef``, ``netlist``, ``liberty``, ``spef`` or ``sdc``
+   * - ``corner``
+     - Corner name, or a dash for none
+   * - ``mode``
+     - Mode name, or a dash for none
+   * - ``commit``
+     - The commit, followed by ``-dirty`` when the work tree had changes
+   * - ``source``
+     - The files that the view comes from
+
+The manifest is written again on every ``make handoff``, for the commit in
+hand. Writing it fails if a view is missing or empty, or if the folder holds
+a file that is not a view.
+
+The chip's timing model
+-----------------------
+
+Each corner is written in an OpenSTA session of its own
+(``scripts/handoff_liberty.tcl``), because with several corners loaded a
+written fast view gets the slow delays. A session reads the following:
+
+- the Liberty of cells, pads and SRAMs at the corner, with the Liberty of the
+  tile at the same corner, so that each copy of the tile is a cell
+- the chip netlist
+- sign-off's chip parasitics of the corner, checked as the flat session
+  checks them
+- the functional constraints of the chip, with propagated clocks
+
+It then runs ``write_timing_model -library_name gsc_CORNER -cell_name gsc``.
+
+The session reads a changed copy of the constraints
+(``build/handoff_work/gsc_func_model_CORNER.sdc``), in which every line that
+it leaves out is kept as a comment. Two kinds of lines are left out.
+
+``set_driving_cell`` is left out, because ``write_timing_model`` counts the
+driving cell of a port into every arc from that port, and the driver of the
+clock port into every clocked arc. The views of the tile are written without
+drivers for the same reason. Your own drivers then come on top.
+
+The generated clocks ``res_clk`` and ``chg_clk`` are left out, together with
+the output delays that name them. These clocks sit on output ports, and with
+them the model turns the arcs of each port into arcs from the port to itself
+with negative delays. Without them, the two ports get ``rising_edge`` and
+``falling_edge`` arcs from ``clk``, the clock that they forward. The model
+sets every port delay aside in any case. In run 10 at slow, every other pin
+of the model came out the same either way.
+
+For an arc from a clock edge to an output, ``write_timing_model`` writes both
+output transitions. For a transition that no path makes, it fills in a value
+that it never set, and that value changes from run to run. The forwarded
+clocks leave the core inverted, so the rising edge of ``clk`` makes only a
+falling ``res_clk``. After writing, the session therefore takes out the
+tables of each transition that it finds no path for. In run 10 these were 8
+tables, all on ``res_clk`` and ``chg_clk``, and the log lists them. The model
+also writes the arcs of a pin in an order that changes from run to run, so
+the session sorts the timing groups of each pin. The same timing then gives
+the same file and the same checksum.
+
+The model carries the setup and hold checks of the inputs against ``clk`` and
+``ev_clk``, and the arcs from those clocks to the outputs. Each of these
+includes the insertion delay of its clock. Note these limits when you use
+the model:
+
+- It has no on-chip variation, because ``write_timing_model`` sets the 5%
+  derates of the SDC aside. You must apply your own.
+- It covers functional mode only, with ``test_mode`` and ``scan_en`` held
+  at 0.
+- It has no path exceptions. Where the SDC bounds a port with
+  ``set_max_delay -ignore_clock_latency`` (``rst_n``, ``drop_sync``,
+  ``stream_rdy``, ``fault``, and the crossing from ``ev_clk`` to ``clk``),
+  the model still counts the insertion delay. It is then optimistic by up to
+  about 4 ns on those inputs and pessimistic on ``fault``. Use the flat views
+  (netlists, SPEF and SDC) for those ports.
+
+``make handoff-compare`` times the func SDC of the hand-off once on the flat
+chip and once on a wrapper that holds the model, and prints the worst slack
+of each port both ways. The corner is slow unless you set
+``HANDOFF_COMPARE_CORNER`` to typ or fast.
 
 Figures of run 10
 -----------------
 
-Development run: ``make handoff THREADS=4`` on run 10's databases, linked
-into ``/var/cache/gsc-handoff-dev/build``, from commit ``4120d42`` with other
-work in progress in the tree (so the manifest reads ``4120d42...-dirty``).
+These figures come from a development run of ``make handoff THREADS=4`` on
+the databases of run 10, linked into a development build folder. The run was
+made from commit ``4120d42`` with other work in progress in the tree, so the
+manifest reads ``4120d42...-dirty``. The machine was shared with the runs of
+other sessions, so the times are given as ranges.
 
 .. list-table::
    :header-rows: 1
@@ -301,21 +346,44 @@ work in progress in the tree (so the manifest reads ``4120d42...-dirty``).
    * - Step (run 10, 4 threads)
      - Time
    * - ``make handoff``, from an empty folder
-     - 1 min 37 s to 1 min 39 s: about 1 min of views (each chip Liberty
-       corner 12 to 16 s, the chip LEF 7 s) and 40 s of read-back
-   * - ``make handoff`` again, nothing changed
-     - 47 to 50 s: hashing the inputs, the manifest and the read-back
+     - 1 min 37 s to 1 min 39 s
+   * - Views, within that run
+     - About 1 min
+   * - Chip Liberty, each corner
+     - 12 to 16 s
+   * - Chip LEF
+     - 7 s
+   * - Read-back, within that run
+     - 40 s
+   * - ``make handoff`` again with nothing changed (hashing the inputs, the
+       manifest and the read-back)
+     - 47 to 50 s
    * - ``make handoff-check-bad``
      - 46 to 50 s
    * - ``make handoff-compare`` (slow)
      - 22 to 32 s
 
-The machine was shared with other sessions' runs, hence the ranges.
+.. list-table::
+   :header-rows: 1
 
-The folder held 22 views, 210.6 MB in all. The chip layout is 105.3 MB, and
-each chip SPEF is 27.9 MB and each tile SPEF 3.8 MB. The chip netlist is
-3.9 MB, of which the tile's module is 0.4 MB. Each chip Liberty is about
-45 kB and each tile Liberty 54 kB. All 23 lines passed in run 10. Among them:
+   * - Views (run 10)
+     - Size
+   * - All 22 views
+     - 210.6 MB
+   * - ``gsc.gds``
+     - 105.3 MB
+   * - ``gsc_CORNER.spef``, each
+     - 27.9 MB
+   * - ``ecu_CORNER.spef``, each
+     - 3.8 MB
+   * - ``gsc.v``
+     - 3.9 MB, of which the module of the tile is 0.4 MB
+   * - ``gsc_CORNER.lib``, each
+     - About 45 kB
+   * - ``ecu_CORNER.lib``, each
+     - 54 kB
+
+All 23 lines of the read-back passed in run 10. Some of them are shown here.
 
 .. code-block:: text
 
@@ -333,17 +401,36 @@ each chip SPEF is 27.9 MB and each tile SPEF 3.8 MB. The chip netlist is
         clocks clk, ev_clk, res_clk, chg_clk; setup WNS -0.256 ns, hold WNS 0.158 ns
    handoff-check: build/handoff: 23 passed, 0 failed
 
-The read-back of the SDC on the hand-off views gives sign-off's slacks at
-slow (run 10): chip func -0.256 and 0.158 ns, tile func 0.386 and 0.178 ns,
-tile shift 0.431 and 0.178 ns, chip shift setup 3.805 ns. The chip's shift
-hold read 0.158 ns against sign-off's 0.052 ns, because the tree held an
-uncommitted change to ``constraints/gsc_shift.sdc`` (minimum tester input
-delay 1.0 to 5.0 ns). This is the case that the manifest's ``dirty`` note
-exists for.
+The read-back of the SDC files on the hand-off views gives sign-off's slacks
+at slow, with one exception.
 
-The chip's model against the flat chip at slow (``make handoff-compare``, run
-10, worst slack in ns; a positive difference means the model is
-optimistic):
+.. list-table::
+   :header-rows: 1
+
+   * - Constraints (run 10, slow)
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - ``gsc_func.sdc``
+     - -0.256
+     - 0.158
+   * - ``gsc_shift.sdc``
+     - 3.805
+     - 0.158, against 0.052 in sign-off
+   * - ``ecu_func.sdc``
+     - 0.386
+     - 0.178
+   * - ``ecu_shift.sdc``
+     - 0.431
+     - 0.178
+
+The shift hold slack of the chip differs because the tree held an
+uncommitted change to ``constraints/gsc_shift.sdc``, which raised the minimum
+tester input delay from 1.0 to 5.0 ns. The ``dirty`` note of the manifest
+exists for this case.
+
+The next table compares the model with the flat chip at slow in run 10
+(``make handoff-compare``). The slacks are worst slacks in ns, and a
+positive difference means that the model is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -357,9 +444,7 @@ optimistic):
      - setup
      - 0.387
      - 2.487
-     - +0.29 to +0.32; +2.10 and +2.56 on ``ev_d[0]`` and ``ev_d[3]``,
-       whose worst paths are scan data into ``clk`` flops under the
-       ``-ignore_clock_latency`` bound
+     - +0.29 to +0.32, except +2.10 and +2.56 on ``ev_d[0]`` and ``ev_d[3]``
    * -
      - hold
      - 0.871
@@ -396,14 +481,34 @@ optimistic):
      - -0.068
      - -3.87
 
-At typ and fast the differences are smaller: at fast, -0.15 to -0.22 ns on
-``res_d`` setup, +0.15 ns and up on ``ev_d`` setup, and -1.64 ns on ``fault``.
+The worst paths of ``ev_d[0]`` and ``ev_d[3]`` are scan data into ``clk``
+flops under the ``-ignore_clock_latency`` bound, which gives them the larger
+difference.
+
+At typ and fast the differences are smaller. At fast the model differs from
+the flat chip by -0.15 to -0.22 ns on ``res_d`` setup, by +0.15 ns and more
+on ``ev_d`` setup, and by -1.64 ns on ``fault``.
+
 Where the ports are timed against a clock, the model is within half a
-nanosecond of the flat chip, and the derates make most of the gap. The
-model's input checks carry none, so it is optimistic there. On the outputs,
-the wrapper derates each whole arc, clock insertion included, with no credit
-for the clock path that launch and capture share inside the chip, so it is
-pessimistic there. With the derate lines taken out of the SDC on both sides
-(run 10, slow), the model is within 0.05 ns of the flat chip on output setup
-and 0.11 ns on output hold, and +0.16 ns on input setup and +0.05 ns on input
-hold. The max-delay ports stay 2 to 4 ns off.
+nanosecond of the flat chip, and the derates make most of the gap. The input
+checks of the model carry no derate, so the model is optimistic there. On
+the outputs, the wrapper derates each whole arc including the clock
+insertion, with no credit for the clock path that launch and capture share
+inside the chip, so the model is pessimistic there. The next table gives the
+differences with the derate lines taken out of the SDC on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (run 10, slow, no derates)
+     - Model - flat (ns)
+   * - Output setup
+     - Within 0.05
+   * - Output hold
+     - Within 0.11
+   * - Input setup
+     - +0.16
+   * - Input hold
+     - +0.05
+
+The max-delay ports stay 2 to 4 ns off without the derates.

@@ -1,17 +1,10 @@
-# Hand-off views of both levels (doc/handoff.rst)
-#
-# make handoff writes the views of the tile and the chip into one folder with
-# a manifest, from what make signoff left, and reads each view back. It never
-# builds a stage: its views hang on keys of their own, hashes of the input
-# files (scripts/handoff_key.sh), and not on the stage keys or the stage
-# files, so make does not follow the inputs into the stage rules. Give
-# BUILD_ROOT, or the HANDOFF_* inputs, to hand off another build.
+# Hand-off views of both levels
 
 HANDOFF ?= $(BUILD_ROOT)/handoff
 HANDOFF_WORK ?= $(BUILD_ROOT)/handoff_work
 
-# Inputs: the final databases and layouts of both levels, the tile's views
-# and sign-off's own extraction, on which timing was closed
+# Inputs left by make signoff
+# The SPEF files are sign-off's own extraction, on which timing was closed.
 HANDOFF_GSC_ODB ?= $(BUILD_ROOT)/gsc/final.odb
 HANDOFF_GSC_GDS ?= $(BUILD_ROOT)/gsc/final.gds
 HANDOFF_ECU_ODB ?= $(BUILD_ROOT)/ecu/6_final.odb
@@ -21,11 +14,9 @@ HANDOFF_GSC_PARASITICS ?= $(BUILD_ROOT)/signoff/gsc/parasitics
 HANDOFF_ECU_PARASITICS ?= $(BUILD_ROOT)/signoff/ecu/parasitics
 HANDOFF_CORNERS ?= $(CORNERS)
 HANDOFF_MODES ?= func shift
-HANDOFF_TILE_COPIES ?= 6
 HANDOFF_BLACK_BOXES ?= bondpad_70x70
-HANDOFF_BLACK_BOX_LEFS ?= $(PLATFORM)/lef/bondpad_70x70.lef
 
-# Liberty of one corner: cells, pads and the chip's SRAMs
+# Liberty of one corner
 handoff_slow_PADS := slow_1p08V_3p0V_125C
 handoff_typ_PADS := typ_1p2V_3p3V_25C
 handoff_fast_PADS := fast_1p32V_3p6V_m40C
@@ -33,7 +24,7 @@ handoff_pad_lib = $(PLATFORM)/lib/sg13g2_io_$(handoff_$(1)_PADS).lib
 handoff_libs = $(call cell_lib,$(1)) $(call handoff_pad_lib,$(1)) $(call sram_libs,$(1),$(gsc_MACROS))
 handoff_tile_lib = $(HANDOFF_ECU_VIEWS)/ecu_$($(1)_CELLS).lib
 
-# The views, by file name in the folder
+# View file names
 handoff_corner_names = $(foreach corner,$(HANDOFF_CORNERS),$($(corner)_CELLS))
 HANDOFF_FILES := gsc.gds ecu.gds gsc.lef ecu.lef gsc.v ecu.v \
     $(foreach level,gsc ecu,$(foreach name,$(handoff_corner_names),$(level)_$(name).lib)) \
@@ -41,7 +32,7 @@ HANDOFF_FILES := gsc.gds ecu.gds gsc.lef ecu.lef gsc.v ecu.v \
     $(foreach level,gsc ecu,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 
-# Manifest rows: FILE,LEVEL,VIEW,CORNER,MODE,SOURCE
+# Manifest rows (FILE,LEVEL,VIEW,CORNER,MODE,SOURCE)
 handoff_ENTRIES := gsc.gds,gsc,gds,,,$(HANDOFF_GSC_GDS) ecu.gds,ecu,gds,,,$(HANDOFF_ECU_GDS) \
     gsc.lef,gsc,lef,,,$(HANDOFF_GSC_ODB) ecu.lef,ecu,lef,,,$(HANDOFF_ECU_VIEWS)/ecu.lef \
     gsc.v,gsc,netlist,,,$(HANDOFF_GSC_ODB)+$(HANDOFF_ECU_ODB) ecu.v,ecu,netlist,,,$(HANDOFF_ECU_ODB) \
@@ -51,8 +42,9 @@ handoff_ENTRIES := gsc.gds,gsc,gds,,,$(HANDOFF_GSC_GDS) ecu.gds,ecu,gds,,,$(HAND
         ecu_$($(corner)_CELLS).spef,ecu,spef,$($(corner)_CELLS),,$(HANDOFF_ECU_PARASITICS)/$($(corner)_CELLS).spef) \
     $(foreach level,gsc ecu,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc,$(level),sdc,,$(mode),constraints/$(level)_$(mode).sdc))
 
-# Every input, checked before any view is written, so that a missing or
-# empty one stops the hand-off at once, named with all the others
+# Check every input first
+# A missing or empty input stops the hand-off before any view is written,
+# and every such input is named at once.
 handoff_INPUT_FILES = $(sort $(foreach var,$(filter handoff_%_INPUTS,$(.VARIABLES)),$($(var))))
 
 .PHONY: handoff-inputs
@@ -65,15 +57,17 @@ handoff-inputs:
 	    echo "handoff: $$missing inputs missing or empty, so no view is written; the hand-off reads what make signoff left under $(BUILD_ROOT)"; \
 	    exit 1; fi
 
-# Keys
+# View keys
+# A view depends on a hash of its inputs and settings, never on the input
+# files themselves. Make would otherwise follow the inputs into the stage
+# rules that made them and rebuild the chip.
 # Call as $(eval $(call handoff_key,NAME)), with handoff_NAME_INPUTS and handoff_NAME_ENV set.
 define handoff_key
 $(HANDOFF_WORK)/keys/$(1).key: FORCE | handoff-inputs
 	@scripts/handoff_key.sh $$@ $$(call quote,$$(handoff_$(1)_ENV)) $$(handoff_$(1)_INPUTS)
 endef
 
-# Copied views: the layouts, the tile's abstract and Liberty, sign-off's
-# parasitics and the constraints
+# Copied views
 # Call as $(call handoff_copy,NAME,SOURCE,FILE).
 define handoff_copy
 handoff_copy_$(1)_INPUTS := $(2)
@@ -93,8 +87,7 @@ $(foreach corner,$(HANDOFF_CORNERS),\
 $(foreach level,gsc ecu,$(foreach mode,$(HANDOFF_MODES),\
     $(eval $(call handoff_copy,$(level)_sdc_$(mode),constraints/$(level)_$(mode).sdc,$(level)_$(mode).sdc))))
 
-# Netlists from the final databases
-# The chip's file holds the chip, with the tile as a cell, and then the tile's module.
+# Netlists
 handoff_VIEWS_RUN = $(OPENROAD) -log $(HANDOFF_WORK)/logs/$(1).log scripts/handoff_views.tcl > /dev/null || \
     { tail -n 20 $(HANDOFF_WORK)/logs/$(1).log; exit 1; }; grep '^handoff-views' $(HANDOFF_WORK)/logs/$(1).log
 
@@ -114,6 +107,7 @@ $(HANDOFF)/ecu.v: $(HANDOFF_WORK)/keys/ecu_netlist.key
 	@mkdir -p $(HANDOFF_WORK)/logs
 	env $(handoff_ecu_netlist_ENV) HANDOFF_OUT=$@ $(call handoff_VIEWS_RUN,ecu_netlist)
 
+# Append the tile's module
 $(HANDOFF)/gsc.v: $(HANDOFF_WORK)/gsc_top.v $(HANDOFF)/ecu.v
 	cat $^ > $@
 
@@ -126,10 +120,9 @@ $(HANDOFF)/gsc.lef: $(HANDOFF_WORK)/keys/gsc_lef.key
 	@mkdir -p $(HANDOFF_WORK)/logs $(@D)
 	env $(handoff_gsc_lef_ENV) HANDOFF_OUT=$@ $(call handoff_VIEWS_RUN,gsc_lef)
 
-# Chip timing models, one corner a session
-# Each session reads the corner's Liberty with the tile's, the chip netlist,
-# sign-off's parasitics of the corner and the functional constraints less the
-# board's drivers and the forwarded clocks (scripts/handoff_liberty.tcl).
+# Chip timing models
+# Write each corner in a session of its own, because with several corners
+# loaded a written fast model gets the slow delays.
 handoff_STA = sta -no_init -no_splash -exit -threads $(THREADS)
 
 define handoff_liberty
@@ -151,15 +144,17 @@ $(HANDOFF)/gsc_$($(1)_CELLS).lib: $(HANDOFF_WORK)/keys/gsc_lib_$(1).key $(HANDOF
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(corner))))
 
-# Manifest, written on every run for the commit in hand
+# Manifest
+# Write it on every run, so that it names the commit in hand.
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_VIEWS) FORCE
 	@python3 scripts/handoff_manifest.py write --dir $(HANDOFF) --build-root $(BUILD_ROOT) \
 	    $(foreach entry,$(handoff_ENTRIES),--entry $(call quote,$(entry)))
 
-# Read-back of every view (scripts/handoff_check.sh)
-# The constraints are read at the slow corner, with that corner's parasitics.
+# Read-back
 HANDOFF_CHECK_DIR ?= $(HANDOFF)
 HANDOFF_CHECK_JOBS ?= $(THREADS)
+HANDOFF_TILE_COPIES ?= 6
+HANDOFF_BLACK_BOX_LEFS ?= $(PLATFORM)/lef/bondpad_70x70.lef
 handoff_CHECK_ENV = HANDOFF_FILES='$(HANDOFF_FILES)' HANDOFF_CHECK_JOBS=$(HANDOFF_CHECK_JOBS) \
     HANDOFF_CHECK_SDC_CORNER=$(slow_CELLS) \
     $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_CHECK_LIBS_$($(corner)_CELLS)='$(call handoff_libs,$(corner))') \
@@ -167,8 +162,7 @@ handoff_CHECK_ENV = HANDOFF_FILES='$(HANDOFF_FILES)' HANDOFF_CHECK_JOBS=$(HANDOF
     HANDOFF_BLACK_BOX_LEFS='$(HANDOFF_BLACK_BOX_LEFS)' HANDOFF_TILE_COPIES=$(HANDOFF_TILE_COPIES) PYTHON_EXE=$(PYTHON_EXE)
 handoff_check = env $(handoff_CHECK_ENV) HANDOFF_CHECK_LOGS=$(2) scripts/handoff_check.sh $(1)
 
-# The chip's timing model against the flat chip, port by port, at one corner
-# (doc/handoff.rst): both sides read the hand-off folder and its func SDC.
+# Model against flat chip
 HANDOFF_COMPARE_CORNER ?= slow
 handoff_compare_name = $($(HANDOFF_COMPARE_CORNER)_CELLS)
 handoff_COMPARE_ENV = CHECK_NAME=compare CHECK_TOP=gsc CHECK_NETLIST=$(HANDOFF_CHECK_DIR)/gsc.v \
@@ -194,18 +188,18 @@ handoff-compare:
 
 handoff-views: $(HANDOFF)/MANIFEST.tsv
 
-# Build the views and the manifest, then read each view back
+# Build and read back
 handoff: handoff-views
 	@echo "handoff: reading the views in $(HANDOFF) back"
 	@$(call handoff_check,$(HANDOFF),$(HANDOFF_WORK)/check)
 	@echo "handoff: the views are in $(HANDOFF), listed in $(HANDOFF)/MANIFEST.tsv"
 
-# Read back a folder as it stands, built or not
+# Read back as it stands
 handoff-check:
 	@$(call handoff_check,$(HANDOFF_CHECK_DIR),$(HANDOFF_WORK)/check)
 
-# The read-back of a copy of the folder whose tile LEF is empty must fail on
-# that LEF and on the manifest, and on nothing else.
+# Bad case, empty tile LEF
+# The read-back must fail on ecu.lef and on the manifest, and on nothing else.
 handoff_BAD_DIR = $(HANDOFF_WORK)/bad_empty_lef
 handoff_BAD = $(call handoff_check,$(handoff_BAD_DIR),$(HANDOFF_WORK)/check_bad)
 

@@ -1,18 +1,5 @@
 #!/bin/bash
-# Read every hand-off view back, one line each: PASS or FAIL
-#
-# Usage: handoff_check.sh DIR
-# Each view is loaded into the tool that reads it (doc/handoff.rst): the
-# manifest is checked against the folder, GDS in KLayout, LEF in OpenROAD,
-# netlists in Yosys, Liberty, SPEF and SDC in OpenSTA. A view that is missing
-# or empty fails without a tool. Settings (environment), from flow/handoff.mk:
-#   HANDOFF_FILES            the views' file names
-#   HANDOFF_CHECK_LOGS       a folder for the logs, emptied first
-#   HANDOFF_CHECK_JOBS       checks run at once
-#   HANDOFF_CHECK_LIBS_<corner>  each corner's Liberty: cells, pads, SRAMs
-#   HANDOFF_CHECK_SDC_CORNER the corner at which the constraints are read
-#   HANDOFF_TECH_LEF, HANDOFF_BLACK_BOXES, HANDOFF_BLACK_BOX_LEFS, HANDOFF_TILE_COPIES, PYTHON_EXE
-# Exits 1 when any view fails.
+# Read-back of the hand-off views
 
 cd "$(dirname "$0")/.."
 dir=${1:?usage: handoff_check.sh DIR}
@@ -24,13 +11,14 @@ mkdir -p "$logs"
 
 sta_check=(sta -no_init -no_splash -exit -threads 1 scripts/handoff_check.tcl)
 
+# Name one corner's Liberty
 corner_libs() {
     local var=HANDOFF_CHECK_LIBS_$1
     [ -n "${!var}" ] || { echo "FAIL $name: no Liberty named for the corner $1"; return 1; }
     echo "${!var}"
 }
 
-# Run the check of one view, with its output in its log
+# Read one view back
 run_check() {
     local name=$1 path=$dir/$1
     local stem=${name%.*} kind=${name##*.}
@@ -60,7 +48,8 @@ run_check() {
         lib)
             local libs sdc=none
             libs=$(corner_libs "$rest") || return 1
-            # The chip's constraints name ports only and apply to its model; the tile's measure its registers.
+            # Time only the chip's model with its own constraints, because they name
+            # ports only. The tile's constraints budget its registers.
             [ "$level" = gsc ] && sdc=$dir/gsc_func.sdc
             env "${common[@]}" CHECK_KIND=liberty CHECK_LIBS="$libs" CHECK_SDC="$sdc" "${sta_check[@]}" ;;
         spef)
@@ -79,9 +68,11 @@ run_check() {
     esac
 }
 
-# Check one view and print its line
+# Check one view
 check_view() {
     local name=$1 path=$dir/$1 log=$logs/$1.log
+
+    # Missing or empty view
     if [ ! -e "$path" ]; then
         echo "FAIL $name: missing"
         return
@@ -90,6 +81,10 @@ check_view() {
         echo "FAIL $name: empty (0 bytes)"
         return
     fi
+
+    # Take the last verdict
+    # A tool that stops without a verdict, or prints PASS and then exits
+    # nonzero, fails the view.
     run_check "$name" > "$log" 2>&1
     local status=$?
     local line
@@ -103,6 +98,7 @@ check_view() {
     echo "$line"
 }
 
+# Check the views in parallel
 names=(MANIFEST.tsv $HANDOFF_FILES)
 for name in "${names[@]}"; do
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
@@ -110,6 +106,7 @@ for name in "${names[@]}"; do
 done
 wait
 
+# Print the verdicts in order
 passed=0
 failed=0
 for name in "${names[@]}"; do

@@ -1,30 +1,14 @@
-# Read one hand-off view back, and print one line: PASS or FAIL
-#
-# Run by scripts/handoff_check.sh, in OpenSTA for Liberty, SPEF and SDC and in
-# OpenROAD for LEF. Settings (environment):
-#   CHECK_KIND      liberty, spef, sdc or lef
-#   CHECK_NAME      the view's file name, as the line names it
-#   CHECK_VIEW      the view's path
-#   CHECK_TOP       the level: gsc or ecu
-#   CHECK_NETLIST   the level's hand-off netlist
-#   CHECK_LIBS      Liberty of one corner: cells, pads, SRAMs
-#   CHECK_CORNER    that corner's name
-#   CHECK_SPEF      the level's hand-off parasitics at that corner (sdc)
-#   CHECK_TILE, CHECK_TILE_SPEF, CHECK_TILE_COPIES  the tile in the chip, or none
-#   CHECK_BLACK_BOXES  cells without timing (the bond pads)
-#   CHECK_SDC       constraints for the Liberty view's wrapper, or none
-#   CHECK_TECH_LEF  the kit's technology LEF (lef)
-#   CHECK_WORK      a folder for the wrapper
+# Read-back of one hand-off view
 
-# The flat session's helpers: setting, need_file, read_parasitics, check_black_boxes, check_annotation
 source [file join [file dirname [info script]] flat_session.tcl]
 
+# Verdict line and exit
 proc verdict {status text} {
     puts "$status $::env(CHECK_NAME): $text"
     exit [expr {$status ne "PASS"}]
 }
 
-# Ports of a module of a netlist, bit by bit: {name direction}
+# Module ports, bit by bit
 proc module_ports {netlist module} {
     set file [open $netlist]
     set text [read $file]
@@ -47,7 +31,7 @@ proc module_ports {netlist module} {
     return $bits
 }
 
-# A wrapper module, handoff_wrapper, that holds one copy of a cell with the given ports
+# One-cell wrapper module
 proc write_wrapper {top ports wrapper} {
     set buses {}
     foreach port $ports {
@@ -72,9 +56,10 @@ proc write_wrapper {top ports wrapper} {
     close $file
 }
 
-# Read constraints as after the tree, and return the warnings that they raise
-# As in the flat session: the tile's port budgets (sign-off's at_mean_arrival)
-# measure the propagated clock only when the tree is built.
+# Read constraints, return warnings
+# Set clock_tree_built first, as the flat session does, because the tile's
+# port budgets (at_mean_arrival) measure the propagated clock only once the
+# tree is built.
 proc read_constraints {sdc} {
     set ::clock_tree_built 1
     sta::redirect_string_begin
@@ -85,6 +70,7 @@ proc read_constraints {sdc} {
     return $warnings
 }
 
+# Worst slacks, if constrained
 proc slack_text {} {
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
@@ -92,7 +78,7 @@ proc slack_text {} {
     return "setup WNS [sta::format_time $setup 3] ns, hold WNS [sta::format_time $hold 3] ns"
 }
 
-# Liberty: the cell, its ports against the netlist, and a wrapper that times it
+# Liberty view
 proc check_liberty {} {
     set top [setting CHECK_TOP]
     set view [setting CHECK_VIEW]
@@ -102,7 +88,7 @@ proc check_liberty {} {
     if {$cell eq "NULL" || $cell eq ""} { verdict FAIL "read_liberty finds no cell $top" }
     set ports [module_ports [setting CHECK_NETLIST] $top]
 
-    # A wrapper that holds one copy, its ports those of the netlist
+    # Wrap one copy
     set work [setting CHECK_WORK]
     file mkdir $work
     set wrapper [file join $work wrapper_[file rootname [file tail $view]].v]
@@ -111,7 +97,9 @@ proc check_liberty {} {
     link_design handoff_wrapper
     set pins [lsort [lmap pin [get_pins u_model/*] { string range [get_full_name $pin] 8 end }]]
     set expected [lsort [lmap port $ports { lindex $port 0 }]]
-    # Supply pins that the netlist leaves out are let through, and named
+    # Pins against netlist ports
+    # The tile's Liberty lists VDD and VSS as plain pins, which the netlist
+    # leaves out. Supply pins are let through and named in the line.
     set supplies [setting CHECK_SUPPLIES "VDD VSS IOVDD IOVSS"]
     set extra [lmap pin $pins { if {$pin in $expected} continue; set pin }]
     set lacking [lmap pin $expected { if {$pin in $pins} continue; set pin }]
@@ -124,8 +112,9 @@ proc check_liberty {} {
     }
     set arcs [exec grep -c {^\s*timing()} $view]
 
-    # Time the wrapper: with the level's constraints where they apply to a
-    # model, else with a clock and zero budgets on every port
+    # Time the wrapper
+    # Without constraints that apply to a model, a 10 ns clk and zero port
+    # budgets show only that the arcs time.
     set sdc [setting CHECK_SDC none]
     if {$sdc ne "none"} {
         set warnings [read_constraints $sdc]
@@ -145,7 +134,7 @@ proc check_liberty {} {
         $arcs timing groups; $how: $slack"
 }
 
-# The level's netlist at one corner, the chip with the tile's parasitics under each copy
+# Load a level
 proc load_level {spef} {
     set top [setting CHECK_TOP]
     foreach lib [setting CHECK_LIBS] { read_liberty [need_file $lib Liberty] }
@@ -165,12 +154,15 @@ proc load_level {spef} {
         if {[llength $::copies] != [setting CHECK_TILE_COPIES]} {
             verdict FAIL "$top holds [llength $::copies] copies of $tile, not [setting CHECK_TILE_COPIES]"
         }
+
+        # Tile parasitics under each copy
         set tile_spef [setting CHECK_TILE_SPEF]
         foreach copy $::copies { read_parasitics $tile_spef $copy }
     }
     if {[catch check_annotation error]} { verdict FAIL "annotation: $error" }
 }
 
+# SPEF view
 proc check_spef {} {
     set view [setting CHECK_VIEW]
     load_level $view
@@ -181,6 +173,7 @@ proc check_spef {} {
         every loaded driver annotated"
 }
 
+# SDC view
 proc check_sdc {} {
     set view [setting CHECK_VIEW]
     load_level [setting CHECK_SPEF]
@@ -195,7 +188,7 @@ proc check_sdc {} {
         no warnings, clocks [join $clocks {, }]; $slack"
 }
 
-# LEF: the macro, its size and its pins against the netlist
+# LEF view
 proc check_lef {} {
     set top [setting CHECK_TOP]
     set view [setting CHECK_VIEW]
@@ -226,7 +219,8 @@ proc check_lef {} {
         [file tail [setting CHECK_NETLIST]] [join [lsort -unique $supplies] {, }]]
 }
 
-# Run the check that CHECK_KIND names; a script that sources this file for its procedures sets none
+# Run the check of CHECK_KIND
+# The compare script sources this file for its procs and sets no CHECK_KIND.
 if {[info exists ::env(CHECK_KIND)]} {
     if {[catch {check_[setting CHECK_KIND]} error]} {
         puts "FAIL $::env(CHECK_NAME): $error"

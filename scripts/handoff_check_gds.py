@@ -1,17 +1,14 @@
 #!/usr/bin/env python3
-"""Read a hand-off GDS back in KLayout, and print one line: PASS or FAIL.
-
-The layout must have one top cell, named for its level. For the chip, the top
-cell must also hold the seal ring (EdgeSeal, 39/0) and the metal and active
-fill (datatype 22, as flow/gsc/fill.py writes it), and the tile's copies.
-Run with $PYTHON_EXE, which has the klayout module.
-"""
+"""Hand-off GDS read-back in KLayout."""
 
 import argparse
 import sys
 
+# Run under $PYTHON_EXE, which has the klayout module.
 import klayout.db as db
 
+# Seal ring and fill layers
+# The chip's fill step (flow/gsc/fill.py) draws fill on datatype 22 of each layer.
 EDGE_SEAL = (39, 0)
 FILL_DATATYPE = 22
 
@@ -31,6 +28,7 @@ def main():
         print(f"{status} {args.name}: {text}")
         sys.exit(0 if status == "PASS" else 1)
 
+    # Read the layout
     layout = db.Layout()
     try:
         layout.read(args.gds)
@@ -43,6 +41,7 @@ def main():
     box = top.dbbox()
     text = f"KLayout read: top cell {args.top}, {box.width():.3f} x {box.height():.3f} um, {layout.cells()} cells"
 
+    # Seal ring around every cell
     if args.seal_ring:
         layer = layout.find_layer(*EDGE_SEAL)
         shapes = 0 if layer is None else top.shapes(layer).size()
@@ -55,6 +54,8 @@ def main():
         if outside:
             verdict("FAIL", f"{len(outside)} cells reach out of the seal ring {ring}, {outside[0].cell.name} first")
         text += f", seal ring of {shapes} shapes around every cell"
+
+    # Fill in the top cell
     if args.fill:
         fill = {}
         for index in layout.layer_indexes():
@@ -66,6 +67,8 @@ def main():
         if not fill:
             verdict("FAIL", f"no fill (datatype {FILL_DATATYPE}) in {args.top}")
         text += f", {sum(fill.values())} fill shapes on {len(fill)} layers"
+
+    # Count the tile's copies
     if args.tile:
         tile = layout.cell(args.tile)
         copies = 0 if tile is None else sum(1 for inst in top.each_inst() if inst.cell_index == tile.cell_index())

@@ -1,12 +1,4 @@
-# Read a hand-off netlist back in Yosys, and print one line: PASS or FAIL
-#
-# Run by scripts/handoff_check.sh as yosys -c. The kit's cells come in as
-# black boxes from their Liberty; the cells without Liberty (the bond pads) as
-# black boxes made from their LEF. hierarchy -check then refuses any cell that
-# is neither, and the chip must hold its copies of the tile, whose module the
-# file itself defines. Settings (environment): CHECK_NAME, CHECK_VIEW,
-# CHECK_TOP, CHECK_LIBS, CHECK_BLACK_BOXES, CHECK_BLACK_BOX_LEFS, CHECK_TILE,
-# CHECK_TILE_COPIES, CHECK_WORK.
+# Hand-off netlist read-back in Yosys
 
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -14,12 +6,15 @@ proc setting {name {default ""}} {
     error "$name is not set"
 }
 
+# Verdict line and exit
 proc verdict {status text} {
     puts "$status $::env(CHECK_NAME): $text"
     exit [expr {$status ne "PASS"}]
 }
 
-# A black-box module of a LEF macro, its pins inout
+# Black box from LEF
+# The bond pads have no Liberty, so their modules are made from the LEF, with
+# every pin inout.
 proc lef_stub {lefs name} {
     foreach lef $lefs {
         set file [open $lef]
@@ -35,7 +30,7 @@ proc lef_stub {lefs name} {
     error "no LEF of [join $lefs {, }] has a macro $name"
 }
 
-# The count of objects that a selection holds
+# Count a selection
 proc count {selection} {
     set file [file join [setting CHECK_WORK] count.txt]
     yosys tee -q -o $file select -count {*}$selection
@@ -50,6 +45,8 @@ proc main {} {
     set view [setting CHECK_VIEW]
     set top [setting CHECK_TOP]
     file mkdir [setting CHECK_WORK]
+
+    # Cells as black boxes
     foreach lib [setting CHECK_LIBS] { yosys read_liberty -lib $lib }
     set boxes [setting CHECK_BLACK_BOXES none]
     if {$boxes ne "none"} {
@@ -59,10 +56,15 @@ proc main {} {
         close $file
         yosys read_verilog -lib $stub
     }
+
+    # Read and check the netlist
     yosys read_verilog $view
     yosys hierarchy -check -top $top
     set cells [count "$top/c:*"]
     set text "Yosys read_verilog, cells as black boxes, hierarchy -check -top $top: $cells cells in $top"
+
+    # Count tile copies and cells
+    # The chip's file defines the tile's module itself.
     set tile [setting CHECK_TILE none]
     if {$tile ne "none"} {
         set copies [count "$top/t:$tile"]

@@ -1,17 +1,12 @@
 #!/usr/bin/env python3
-"""Set the chip's flat port slacks beside those through its timing model.
-
-Reads the two files of scripts/handoff_compare.tcl and prints one row a port
-(bus bits together) and check: the worst slack flat and through the model,
-and the range of model minus flat over the bits. A positive difference is a
-model more optimistic than the flat chip.
-"""
+"""Flat and model port slacks of the chip, side by side."""
 
 import argparse
 import re
 import sys
 
 
+# Read one side's slacks
 def read(path):
     slacks = {}
     with open(path) as file:
@@ -31,6 +26,7 @@ def main():
     if set(flat) != set(model):
         sys.exit("handoff-compare: the two sides time different ports")
 
+    # Group bus bits
     rows = {}
     for (port, check), value in flat.items():
         base = re.sub(r"\[\d+\]$", "", port)
@@ -45,6 +41,7 @@ def main():
         row["model"].append(other)
         row["diff"].append(other - value)
 
+    # Print the rows
     print(f"handoff-compare: worst slack (ns) at {args.corner}, flat chip against its timing model; "
           "model - flat > 0 is optimistic")
     print(f"{'port':<12} {'check':<6} {'bits':>4} {'flat':>8} {'model':>8}   model - flat")

@@ -1,18 +1,12 @@
-# Worst slack at each port of the chip: flat, or through its hand-off timing model
-#
-# Run by flow/handoff.mk (handoff-compare) in OpenSTA, once a side:
-#   COMPARE_SIDE=flat   the hand-off netlist with its parasitics, the tile's under each copy
-#   COMPARE_SIDE=model  the hand-off Liberty of the chip, one copy on a wrapper
-# both with the chip's functional constraints from the hand-off folder. Writes
-# COMPARE_OUT, one line a port and check: PORT max|min SLACK_NS, or none.
-# The loading settings are those of scripts/handoff_check.tcl (CHECK_*), and
-# COMPARE_MODEL is the Liberty of the model side.
+# Port slacks, flat or model
 
 source [file join [file dirname [info script]] handoff_check.tcl]
 
 proc main {} {
     set side [setting COMPARE_SIDE]
     set sdc [setting CHECK_VIEW]
+
+    # Flat chip or model wrapper
     if {$side eq "flat"} {
         load_level [setting CHECK_SPEF]
     } elseif {$side eq "model"} {
@@ -28,10 +22,13 @@ proc main {} {
     } else {
         error "COMPARE_SIDE is $side, not flat or model"
     }
+
+    # Read the chip's functional constraints
     set warnings [read_constraints $sdc]
     if {[llength $warnings]} { error "[llength $warnings] warnings from $sdc: [lindex $warnings 0]" }
     set_propagated_clock [all_clocks]
 
+    # Worst slack per port
     set clocks [lmap clock [all_clocks] { get_name $clock }]
     set out [open [setting COMPARE_OUT] w]
     set inputs [all_inputs]

@@ -1,18 +1,13 @@
 #!/bin/bash
-# Key of one hand-off view: a hash of its input files and settings
-#
-# Usage: handoff_key.sh KEY SETTINGS INPUT...
-# The key file changes only when an input's content or the settings change, so
-# a view is written again for that alone. The inputs are no make
-# prerequisites: make would otherwise follow them into the stage rules that
-# made them and rebuild the chip. An input that is missing or empty stops the
-# hand-off here, with its name.
+# Hand-off view key
 set -eo pipefail
 
 key=$1
 settings=$2
 shift 2
 view=$(basename "$key" .key)
+
+# Check the inputs
 missing=0
 for input in "$@"; do
     if [ ! -e "$input" ]; then
@@ -25,8 +20,12 @@ for input in "$@"; do
 done
 [ "$missing" -eq 0 ] || exit 1
 
+# Hash the settings and inputs
 mkdir -p "$(dirname "$key")"
 { printf '%s\n' "$settings"; sha256sum "$@"; } > "$key.new"
+
+# Replace a changed key
+# An unchanged key keeps its date, so the view is not written again.
 if cmp -s "$key.new" "$key"; then
     rm -f "$key.new"
 else

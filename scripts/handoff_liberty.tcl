@@ -1,38 +1,35 @@
-# Chip timing model of one corner, for the hand-off
-#
-# Run by flow/handoff.mk in OpenSTA, one corner a session: with several
-# corners loaded, a written fast view gets the slow delays. The chip netlist
-# holds the tile as a cell, timed by the tile's own Liberty of the same corner,
-# and the chip's nets take sign-off's parasitics of that corner.
-#
-# Settings (environment):
-#   HANDOFF_CORNER    corner name, as in the cells' Liberty (slow_1p08V_125C)
-#   HANDOFF_LIBS      the corner's Liberty: cells, pads, SRAMs and the tile
-#   HANDOFF_NETLIST   the chip netlist without the tile's module
-#   HANDOFF_SPEF      sign-off's parasitics of the chip at this corner
-#   HANDOFF_SDC       the chip's functional constraints
-#   HANDOFF_MODEL_SDC where to write the constraints that the model is timed with
-#   HANDOFF_OUT       the Liberty file to write
-#   HANDOFF_BLACK_BOXES cells that have no timing (the bond pads)
+# Chip timing model, one corner
 
-# The flat session's helpers: setting, need_file, read_parasitics, check_black_boxes, check_annotation
 source [file join [file dirname [info script]] flat_session.tcl]
 
-# Write the constraints that the model is timed with
-# write_timing_model counts a port's driving cell into every arc from that
-# port, the clock port's into every clocked arc, so set_driving_cell is left
-# out, as for the tile's views; the user's own drivers then come on top.
-# The forwarded clocks res_clk and chg_clk are generated clocks on output
-# ports, which the model turns into arcs from each port to itself with
-# negative delays; without them the ports' arcs come from clk, the clock
-# that they forward. The port delays that name them go too: the model sets
-# every port delay aside in any case.
-proc model_constraints {sdc out} {
+proc main {} {
+    set started [clock seconds]
+    set corner [setting HANDOFF_CORNER]
+    set out [setting HANDOFF_OUT]
+    set ::black_boxes [setting HANDOFF_BLACK_BOXES none]
+
+    # Read Liberty and netlist
+    # The tile is a cell of the chip netlist, timed by its own Liberty.
+    puts "handoff-liberty: corner $corner"
+    foreach lib [setting HANDOFF_LIBS] {
+        read_liberty [need_file $lib "Liberty"]
+    }
+    read_verilog [need_file [setting HANDOFF_NETLIST] "the chip netlist"]
+    link_design gsc
+    check_black_boxes $::black_boxes
+    set tiles [llength [get_cells -quiet -filter "ref_name == ecu" *]]
+    puts "handoff-liberty: $tiles copies of ecu, each timed by its Liberty"
+
+    # Read sign-off's parasitics
+    read_parasitics [need_file [setting HANDOFF_SPEF] "the chip parasitics"] ""
+    check_annotation
+
+    # Split the constraints into commands
+    set sdc [need_file [setting HANDOFF_SDC] "the constraints"]
+    set model_sdc [setting HANDOFF_MODEL_SDC]
     set in [open $sdc]
     set lines [split [read $in] \n]
     close $in
-
-    # Join continued lines, so that each command is one entry
     set commands {}
     set command ""
     foreach line $lines {
@@ -43,6 +40,13 @@ proc model_constraints {sdc out} {
     }
     if {$command ne ""} { lappend commands $command }
 
+    # Drop drivers and forwarded clocks
+    # Leave out set_driving_cell, as for the tile's views, because
+    # write_timing_model counts a port's driver into every arc from that port.
+    # Leave out the forwarded clocks res_clk and chg_clk, because as generated
+    # clocks on output ports they turn each port's arcs into arcs to itself
+    # with negative delays. Without them the arcs come from clk. The port
+    # delays that name them go too, since the model ignores port delays anyway.
     set generated {}
     foreach command $commands {
         if {[regexp {^\s*create_generated_clock\M.*-name\s+(\S+)} $command -> name]} { lappend generated $name }
@@ -67,43 +71,49 @@ proc model_constraints {sdc out} {
         lappend kept $command
     }
     if {![dict exists $dropped set_driving_cell]} { puts "handoff-liberty: $sdc sets no driving cell" }
-    set file [open $out w]
+    set file [open $model_sdc w]
     puts $file [join $kept \n]
     close $file
-    return $dropped
-}
 
-# Take out the tables of transitions that no path makes, and order the groups
-# For an arc from a clock edge to an output, write_timing_model writes both
-# output transitions, the one that no path makes with a value that it never
-# set (OpenSTA's RiseFallMinMax::value, unchecked). The forwarded clocks leave
-# the core inverted from clk, so clk's rising edge makes only a falling
-# res_clk and chg_clk: the rising tables of those arcs would be noise. Each
-# arc keeps the tables of the transitions that the session finds a path for.
-proc clocked_transitions {} {
+    # Read constraints as after CTS
+    puts "handoff-liberty: timing from $model_sdc, $sdc less [join [lmap {what count} $dropped { list $count $what }] {, }]"
+    set ::clock_tree_built 1
+    read_sdc $model_sdc
+    set_propagated_clock [all_clocks]
+    puts "handoff-liberty: with the model's constraints, setup worst slack [sta::format_time [sta::worst_slack_cmd max] 3] ns,\
+        hold worst slack [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+
+    # Find clocked output transitions
+    file mkdir [file dirname $out]
     set made {}
     foreach clock [all_clocks] {
         set name [get_name $clock]
         foreach port [all_outputs] {
-            foreach edge {rise fall} {
+            foreach launch {rise fall} {
                 foreach rf {rise fall} {
-                    set ends [find_timing_paths -unconstrained -${edge}_from $clock -${rf}_to $port -group_path_count 1]
-                    if {[llength $ends]} { dict set made [get_name $port] $name $edge $rf 1 }
+                    set ends [find_timing_paths -unconstrained -${launch}_from $clock -${rf}_to $port -group_path_count 1]
+                    if {[llength $ends]} { dict set made [get_name $port] $name $launch $rf 1 }
                 }
             }
         }
     }
-    return $made
-}
 
-proc clean_model {path made} {
-    set in [open $path]
+    # Write the model
+    write_timing_model -library_name gsc_$corner -cell_name gsc $out
+
+    # Drop unmade transition tables
+    # For an arc from a clock edge to an output, write_timing_model writes both
+    # output transitions, and fills the one that no path makes with a value it
+    # never set. The forwarded clocks leave the core inverted from clk, so
+    # clk's rising edge makes only a falling res_clk and chg_clk.
+    set in [open $out]
     set lines [split [read $in] \n]
     close $in
     set kept {}
-    set dropped 0
+    set left_out 0
     set pin ""
     set skip ""
+    set edge ""
     foreach line $lines {
         if {$skip ne ""} {
             if {$line eq $skip} { set skip "" }
@@ -116,10 +126,10 @@ proc clean_model {path made} {
         } elseif {[regexp {^\s*timing_type : } $line]} {
             set edge ""
         } elseif {[regexp {^(\s*)(cell|)_?(rise|fall)(_transition|)\(} $line -> indent cell rf transition]
-                  && [info exists edge] && $edge ne ""} {
+                  && $edge ne ""} {
             if {![dict exists $made $pin $related $edge $rf]} {
                 set skip "$indent\}"
-                incr dropped
+                incr left_out
                 puts "handoff-liberty: $pin from $related $edge: no path makes a $rf, left out [string trim [lindex [split $line (] 0]]"
                 continue
             }
@@ -128,23 +138,16 @@ proc clean_model {path made} {
         }
         lappend kept $line
     }
-    set file [open $path w]
-    puts -nonewline $file [join [sort_timing_groups $kept] \n]
-    close $file
-    return $dropped
-}
 
-# Put each pin's timing groups in one order
-# write_timing_model orders a pin's arcs by a map keyed on addresses, so the
-# same model comes out in another order from run to run. Sorting each run of
-# adjacent timing() groups by its text gives the same file, and checksum, for
-# the same timing.
-proc sort_timing_groups {lines} {
-    set out {}
+    # Sort the timing groups
+    # write_timing_model orders a pin's arcs by a map keyed on addresses, so
+    # the order changes from run to run. Sorted, the same timing gives the
+    # same file and checksum.
+    set sorted {}
     set groups {}
     set group {}
     set inside 0
-    foreach line $lines {
+    foreach line $kept {
         if {$inside} {
             lappend group $line
             if {$line eq "      \}"} {
@@ -160,55 +163,19 @@ proc sort_timing_groups {lines} {
             continue
         }
         if {[llength $groups]} {
-            lappend out {*}[lsort $groups]
+            lappend sorted {*}[lsort $groups]
             set groups {}
         }
-        lappend out $line
+        lappend sorted $line
     }
     if {$inside} { error "a timing group of the model does not end" }
-    lappend out {*}[lsort $groups]
-    return $out
-}
+    lappend sorted {*}[lsort $groups]
 
-proc main {} {
-    set started [clock seconds]
-    set corner [setting HANDOFF_CORNER]
-    set out [setting HANDOFF_OUT]
-    set ::black_boxes [setting HANDOFF_BLACK_BOXES none]
-
-    # One corner's Liberty, the tile's among it
-    puts "handoff-liberty: corner $corner"
-    foreach lib [setting HANDOFF_LIBS] {
-        read_liberty [need_file $lib "Liberty"]
-    }
-    read_verilog [need_file [setting HANDOFF_NETLIST] "the chip netlist"]
-    link_design gsc
-    check_black_boxes $::black_boxes
-    set tiles [llength [get_cells -quiet -filter "ref_name == ecu" *]]
-    puts "handoff-liberty: $tiles copies of ecu, each timed by its Liberty"
-
-    # Sign-off's parasitics of the corner, checked as the flat session does
-    read_parasitics [need_file [setting HANDOFF_SPEF] "the chip parasitics"] ""
-    check_annotation
-
-    # Constraints without the board's drivers and the forwarded clocks, read as after the tree
-    set sdc [need_file [setting HANDOFF_SDC] "the constraints"]
-    set model_sdc [setting HANDOFF_MODEL_SDC]
-    set dropped [model_constraints $sdc $model_sdc]
-    puts "handoff-liberty: timing from $model_sdc, $sdc less [join [lmap {what count} $dropped { list $count $what }] {, }]"
-    set ::clock_tree_built 1
-    read_sdc $model_sdc
-    set_propagated_clock [all_clocks]
-
-    # The chip's own slack in this session, for the record
-    puts "handoff-liberty: with the model's constraints, setup worst slack [sta::format_time [sta::worst_slack_cmd max] 3] ns,\
-        hold worst slack [sta::format_time [sta::worst_slack_cmd min] 3] ns"
-
-    file mkdir [file dirname $out]
-    set made [clocked_transitions]
-    write_timing_model -library_name gsc_$corner -cell_name gsc $out
-    set dropped [clean_model $out $made]
-    puts "handoff-liberty: left out $dropped tables of transitions that no path makes"
+    # Write the cleaned model
+    set file [open $out w]
+    puts -nonewline $file [join $sorted \n]
+    close $file
+    puts "handoff-liberty: left out $left_out tables of transitions that no path makes"
     puts "handoff-liberty: wrote $out in [expr {[clock seconds] - $started}] s"
 }
 

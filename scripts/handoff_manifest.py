@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Manifest of the hand-off folder: write it, or check a folder against it.
-
-write: list each view with its size, sha256, level, kind, corner or mode, the
-commit that the hand-off was built from and the file it came from; stop when
-a view is missing or empty, or when the folder holds a file that is no view.
-
-check: print one line, PASS or FAIL, for the manifest: every expected view
-listed, every listed file present, not empty and of the listed size and
-checksum, and no file in the folder that the manifest leaves out.
-"""
+"""Hand-off manifest."""
 
 import argparse
 import datetime
@@ -33,8 +24,8 @@ def git(*args):
     return subprocess.run(["git", *args], check=True, capture_output=True, text=True).stdout
 
 
+# Commit and tree state
 def commit_state():
-    """The commit, and a note on the work tree: clean, or what differs."""
     head = git("rev-parse", "HEAD").strip()
     changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
     if not changed:
@@ -44,6 +35,7 @@ def commit_state():
 
 
 def write(args):
+    # Parse the entries
     entries = []
     for text in args.entry:
         fields = text.split(",")
@@ -51,6 +43,7 @@ def write(args):
             sys.exit(f"handoff-manifest: entry {text} has {len(fields)} fields, not 6")
         entries.append(fields)
 
+    # Check the views first
     problems = []
     names = {entry[0] for entry in entries}
     for name, *_ in entries:
@@ -67,6 +60,7 @@ def write(args):
             print(f"handoff-manifest: {problem}", file=sys.stderr)
         sys.exit(f"handoff-manifest: {len(problems)} problems in {args.dir}, no manifest written")
 
+    # Header and rows
     head, commit, state = commit_state()
     built = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%dT%H:%M:%SZ")
     lines = [
@@ -83,6 +77,8 @@ def write(args):
         size = os.path.getsize(path)
         total += size
         lines.append("\t".join([name, str(size), sha256(path), level, view, corner or "-", mode or "-", commit, source]))
+
+    # Replace the manifest atomically
     output = os.path.join(args.dir, NAME)
     with open(output + ".new", "w") as file:
         file.write("\n".join(lines) + "\n")
@@ -90,6 +86,7 @@ def write(args):
     print(f"handoff-manifest: wrote {output}: {len(entries)} views, {total / 1e6:.1f} MB, commit {commit}")
 
 
+# Read the manifest rows
 def read_manifest(path):
     rows = []
     header = None
@@ -113,6 +110,7 @@ def read_manifest(path):
 
 
 def check(args):
+    # Read the manifest
     path = os.path.join(args.dir, NAME)
     if not os.path.isfile(path):
         print(f"FAIL {NAME}: missing")
@@ -126,6 +124,7 @@ def check(args):
         print(f"FAIL {NAME}: {error}")
         return 1
 
+    # Compare folder and rows
     problems = []
     listed = {row["file"]: row for row in rows}
     for name in args.expect:
@@ -162,12 +161,12 @@ def check(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
-    writer = commands.add_parser("write")
+    writer = commands.add_parser("write", help="list the views of a folder")
     writer.add_argument("--dir", required=True)
     writer.add_argument("--build-root", required=True)
     writer.add_argument("--entry", action="append", default=[],
                         help="FILE,LEVEL,VIEW,CORNER,MODE,SOURCE, with empty fields for none")
-    checker = commands.add_parser("check")
+    checker = commands.add_parser("check", help="check a folder against its manifest")
     checker.add_argument("--dir", required=True)
     checker.add_argument("--expect", nargs="*", default=[])
     args = parser.parse_args()

@@ -1,12 +1,4 @@
-# Netlist or abstract of one level's final database, for the hand-off
-#
-# Run by flow/handoff.mk in OpenROAD, which reads the database and writes:
-#   HANDOFF_VIEW=netlist  the level's netlist, with the cells that have no
-#                         signal pin left out, as sign-off's own export does
-#                         (fill, pad spacers and corners, supply pads), so that
-#                         its names are those of sign-off's parasitics
-#   HANDOFF_VIEW=lef      the level's abstract
-# Settings (environment): HANDOFF_VIEW, HANDOFF_DB, HANDOFF_TOP, HANDOFF_OUT.
+# Hand-off netlist or abstract
 
 fconfigure stdout -buffering line
 
@@ -21,16 +13,18 @@ proc main {} {
     set db [setting HANDOFF_DB]
     set top [setting HANDOFF_TOP]
     set out [setting HANDOFF_OUT]
-    if {![file readable $db] || [file size $db] == 0} { error "the database $db is missing or empty" }
 
+    # Read the final database
+    if {![file readable $db] || [file size $db] == 0} { error "the database $db is missing or empty" }
     read_db $db
     set block [ord::get_db_block]
     if {[$block getName] ne $top} { error "$db holds [$block getName], not $top" }
     file mkdir [file dirname $out]
 
     if {$view eq "netlist"} {
+        # Match sign-off's names
         # Sign-off's parasitics come from a flat database whose names carry no
-        # escaped slashes; a netlist of a kept hierarchy would not match them.
+        # escaped slashes, and a netlist of a kept hierarchy would not match them.
         if {[[ord::get_db] hasHierarchy]} {
             error "$db keeps its hierarchy, so its netlist would not match sign-off's flat parasitics"
         }
@@ -43,6 +37,9 @@ proc main {} {
         }
         if {$renamed} { puts "handoff-views: $renamed names lose their escaped slashes, as in sign-off's export" }
 
+        # Find masters without signal pins
+        # Fill, pad spacers, pad corners and supply pads are left out, as in
+        # sign-off's own export, so that the netlist matches its parasitics.
         set used {}
         foreach inst [$block getInsts] { dict incr used [$inst getMaster] }
         set physical {}
@@ -55,10 +52,13 @@ proc main {} {
                 incr left $count
             }
         }
+
+        # Write the netlist
         write_verilog -remove_cells $physical $out
         puts "handoff-views: wrote $out, less $left cells of [llength $physical] masters without signal pins:\
             [join [lsort $physical] {, }]"
     } elseif {$view eq "lef"} {
+        # Write the abstract
         write_abstract_lef -bloat_occupied_layers $out
         puts "handoff-views: wrote $out"
     } else {
