@@ -27,10 +27,43 @@ run_test() {
     fi
 }
 
+# Start a test in the background, and count it when collected
+# The sign-off checks on the sources need nothing that the flow builds, so
+# they run beside the tile flow.
+background=()
+run_test_background() {
+    local name=$1
+    shift
+    echo "test $name: started in the background"
+    ( local started=$SECONDS
+      if "$@" > "$logs/$name.log" 2>&1; then echo "pass $((SECONDS - started))"; else echo "FAIL $((SECONDS - started))"; fi
+    ) > "$logs/$name.status" &
+    background+=("$name:$!")
+}
+collect_background() {
+    local item name pid status seconds
+    for item in "${background[@]}"; do
+        name=${item%%:*}
+        pid=${item##*:}
+        wait "$pid" || true
+        read -r status seconds < "$logs/$name.status" || status=FAIL
+        if [ "$status" = pass ]; then
+            passed=$((passed + 1))
+            echo "test $name: pass ($seconds s)"
+        else
+            failed=$((failed + 1))
+            missed+=("$name")
+            echo "test $name: FAIL (${seconds:-?} s), last lines of $logs/$name.log:"
+            tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+        fi
+    done
+    background=()
+}
+
 # Sign-off on the sources: lock, design description, bench runs and mutants
-run_test signoff_gsc_function signoff run signoff/gsc.toml --only lock,design,bench,mutants \
+run_test_background signoff_gsc_function signoff run signoff/gsc.toml --only lock,design,bench,mutants \
     -j "$threads" --out build/signoff/ci_gsc
-run_test signoff_ecu_function signoff run signoff/ecu.toml --only lock,design,bench,mutants \
+run_test_background signoff_ecu_function signoff run signoff/ecu.toml --only lock,design,bench,mutants \
     -j "$threads" --out build/signoff/ci_ecu
 
 # Four-state reset check and its bad case
@@ -65,6 +98,9 @@ for check in flat-timing clock hold-area utilization ir current pinout; do
 done
 run_test measure_pad_list_bad_case make measure-pad-list-bad THREADS="$threads"
 run_test pinout_gsc make measure-pinout MEASURE_GSC_ODB=build/gsc/5_place.odb
+
+# Collect the background tests
+collect_background
 
 # Summary
 if [ "$failed" -gt 0 ]; then

@@ -5,14 +5,25 @@ source flow/repair.tcl
 source flow/hold_record.tcl
 set started [clock seconds]
 set_thread_count [setting_from_env THREADS 4]
-read_db $build_dir/7_route.odb
+
+# Take one round's input and output names
+# The stage runs twice. In a trial on run 10's routed chip one round of
+# sizing met setup on the global routes (+0.160 ns), and the routed,
+# extracted result missed by 0.190 ns on a sibling path whose rerouted wires
+# came out longer, so the second round repairs on the first round's
+# extraction, and passes the chip on unchanged when nothing fails.
+set from [setting_from_env ECO_FROM 7_route]
+set to [setting_from_env ECO_TO 8_eco]
+set stage [setting_from_env ECO_STAGE eco]
+set report_file $build_dir/[string map {8_ ""} $to].rpt
+read_db $build_dir/$from.odb
 set block [ord::get_db_block]
 
 # Read both corners, both modes' constraints and the routed parasitics
 source flow/gsc/timing.tcl
 read_timing 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-read_routed_parasitics $build_dir/7_route.spef
+read_routed_parasitics $build_dir/$from.spef
 leave_out_forwarded_outputs
 proc slack_line {} {
     return [string map {\n "; "} [scene_slacks]]
@@ -22,10 +33,10 @@ puts "eco: before, $before"
 
 # Pass the routed chip on unchanged when nothing fails
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
-    file copy -force $build_dir/7_route.spef $build_dir/8_eco.spef
-    hold_record eco {}
-    write_db $build_dir/8_eco.odb
-    set report [open $build_dir/eco.rpt w]
+    file copy -force $build_dir/$from.spef $build_dir/$to.spef
+    hold_record $stage {}
+    write_db $build_dir/$to.odb
+    set report [open $report_file w]
     puts $report "before: $before"
     puts $report "no violation, routed chip passed on unchanged"
     close $report
@@ -45,7 +56,7 @@ set eco_setup_margin 0.1
 set eco_displacement {100 50}
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
-hold_record eco {repair_timing -hold -hold_margin $hold_margin}
+hold_record $stage {repair_timing -hold -hold_margin $hold_margin}
 
 # Mend the hold misses that repair leaves (RSZ-0064)
 # A delay cell goes in front of each failing cell pin whose setup slack, in
@@ -80,7 +91,7 @@ for {set round 1} {$round <= 3} {incr round} {
         lassign [[$iterm getInst] getLocation] x y
         set dbu [[ord::get_db_block] getDbUnitsPerMicron]
         incr mended
-        hold_record eco {
+        hold_record $stage {
             insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                 -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
         }
@@ -117,7 +128,7 @@ global_route -end_incremental
 global_connect
 
 # Route the changed nets in detail and repair their antennas
-set route_args [list -output_drc $build_dir/eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $build_dir/${to}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
     repair_antennas $diode_cell
@@ -125,18 +136,18 @@ for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
     detailed_route {*}$route_args
 }
 set markers [drt::detailed_route_num_drvs]
-write_db $build_dir/8_eco.odb
+write_db $build_dir/$to.odb
 
 # Time on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/8_eco.spef
-read_routed_parasitics $build_dir/8_eco.spef
-set report [open $build_dir/eco.rpt w]
+write_spef $build_dir/$to.spef
+read_routed_parasitics $build_dir/$to.spef
+set report [open $report_file w]
 puts $report "before: $before"
 puts $report "after:  [slack_line]"
 puts $report "nets routed again: [dict size $touched]"
 puts $report "router markers: $markers"
 puts $report "run time [expr {[clock seconds] - $started}] s"
 close $report
-puts [exec cat $build_dir/eco.rpt]
+puts [exec cat $report_file]

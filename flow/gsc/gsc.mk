@@ -102,7 +102,10 @@ $(GSC)/7_route.odb: $(GSC)/keys/route.key $(GSC)/6_cts.odb
 	env $(gsc_route_ENV) THREADS=$(THREADS) $(OPENROAD) -log $(GSC)/logs/7_route.log flow/gsc/route.tcl
 
 $(GSC)/8_eco.odb: $(GSC)/keys/eco.key $(GSC)/7_route.odb
-	env $(gsc_eco_ENV) THREADS=$(THREADS) $(OPENROAD) -log $(GSC)/logs/8_eco.log flow/gsc/eco.tcl
+	env $(gsc_eco_ENV) THREADS=$(THREADS) ECO_FROM=7_route ECO_TO=8_eco_1 ECO_STAGE=eco1 \
+	    $(OPENROAD) -log $(GSC)/logs/8_eco_1.log flow/gsc/eco.tcl
+	env $(gsc_eco_ENV) THREADS=$(THREADS) ECO_FROM=8_eco_1 ECO_TO=8_eco ECO_STAGE=eco2 \
+	    $(OPENROAD) -log $(GSC)/logs/8_eco.log flow/gsc/eco.tcl
 
 $(GSC)/final.odb: $(GSC)/keys/finish.key $(GSC)/8_eco.odb
 	env $(gsc_finish_ENV) THREADS=$(THREADS) $(OPENROAD) -log $(GSC)/logs/9_finish.log flow/gsc/finish.tcl
