@@ -9,22 +9,28 @@ passed=0
 failed=0
 missed=()
 
-# Run one test, keep its log, and count it
-run_test() {
-    local name=$1
-    shift
-    local log=$logs/$name.log
-    local started=$SECONDS
-    echo "test $name: running"
-    if "$@" > "$log" 2>&1; then
+# Count one test's result, and show the end of its log when it failed
+count_result() {
+    local name=$1 status=$2 seconds=$3
+    if [ "$status" = pass ]; then
         passed=$((passed + 1))
-        echo "test $name: pass ($((SECONDS - started)) s)"
+        echo "test $name: pass ($seconds s)"
     else
         failed=$((failed + 1))
         missed+=("$name")
-        echo "test $name: FAIL ($((SECONDS - started)) s), last lines of $log:"
-        tail -n 25 "$log" | sed 's/^/    /'
+        echo "test $name: FAIL ($seconds s), last lines of $logs/$name.log:"
+        tail -n 25 "$logs/$name.log" | sed 's/^/    /'
     fi
+}
+
+# Run one test and keep its log
+run_test() {
+    local name=$1
+    shift
+    local started=$SECONDS status=pass
+    echo "test $name: running"
+    "$@" > "$logs/$name.log" 2>&1 || status=FAIL
+    count_result "$name" "$status" $((SECONDS - started))
 }
 
 # Start a test in the background, and count it when collected
@@ -35,7 +41,7 @@ run_test_background() {
     local name=$1
     shift
     echo "test $name: started in the background"
-    ( local started=$SECONDS
+    ( started=$SECONDS
       if "$@" > "$logs/$name.log" 2>&1; then echo "pass $((SECONDS - started))"; else echo "FAIL $((SECONDS - started))"; fi
     ) > "$logs/$name.status" &
     background+=("$name:$!")
@@ -46,16 +52,10 @@ collect_background() {
         name=${item%%:*}
         pid=${item##*:}
         wait "$pid" || true
-        read -r status seconds < "$logs/$name.status" || status=FAIL
-        if [ "$status" = pass ]; then
-            passed=$((passed + 1))
-            echo "test $name: pass ($seconds s)"
-        else
-            failed=$((failed + 1))
-            missed+=("$name")
-            echo "test $name: FAIL (${seconds:-?} s), last lines of $logs/$name.log:"
-            tail -n 25 "$logs/$name.log" | sed 's/^/    /'
-        fi
+        status=FAIL
+        seconds=?
+        read -r status seconds < "$logs/$name.status" || true
+        count_result "$name" "$status" "$seconds"
     done
     background=()
 }
