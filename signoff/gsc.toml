@@ -58,10 +58,12 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 
 # Tester budgets in scan shift, against clk at its pin, derived in the shift SDC
+# The tester drives every input between 5 ns and 10 ns after the clk edge, in
+# the 40 ns shift cycle (GSC specification, Clocks, resets and modes).
 [[timing.port]]
 name = ["ev_d*", "ev_valid", "ev_frame", "scan_en", "rst_n"]
 modes = ["shift"]
-input_ns = [1.0, 10.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name = ["res_d*", "res_valid", "chg_code*", "chg_dir*", "chg_strobe"]
