@@ -8,6 +8,7 @@ source flow/hold_record.tcl
 read_db $build_dir/6_cts.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 
 # Read both corners and both modes' constraints with the tree
 source flow/gsc/timing.tcl
@@ -44,7 +45,32 @@ check_placement -verbose
 # The resizer stops on parasitics left stale by database edits (EST-0104).
 estimate_parasitics -placement
 
-# Buffer the chip SRAMs' long pin nets at the macro edge
+# Narrow the SRAM halos to the pin buffers' keep-out
+# The halos kept the placer's logic off the macro pins. With the placement
+# done, a buffer beside each pin needs the space: placed in the halo, which
+# is a placement blockage, the legalizer moved such buffers up to 440 um away
+# (run 12, A_DIN[42] at 1.202 ns), and just outside it the rows between
+# u_cmat and u_ring are full of read flops.
+set narrowed 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $sram_masters} continue
+        set macro [$inst getBBox]
+        set halo [expr {round($sram_halo * $dbu)}]
+        if {[$box xMax] != min([$macro xMax] + $halo, [$core xMax]) || [$box yMax] != min([$macro yMax] + $halo, [$core yMax]) ||
+            [$box xMin] != max([$macro xMin] - $halo, [$core xMin]) || [$box yMin] != max([$macro yMin] - $halo, [$core yMin])} continue
+        odb::dbBlockage_destroy $blockage
+        set keep [expr {round($sram_pin_keepout * $dbu)}]
+        odb::dbBlockage_create $block [expr {max([$macro xMin] - $keep, [$core xMin])}] [expr {max([$macro yMin] - $keep, [$core yMin])}] \
+            [expr {min([$macro xMax] + $keep, [$core xMax])}] [expr {min([$macro yMax] + $keep, [$core yMax])}]
+        incr narrowed
+        break
+    }
+}
+puts "route: $narrowed SRAM halos narrowed to $sram_pin_keepout um"
+
+# Buffer the chip SRAMs' long pin nets beside the pins
 # Routed, the far loads of 12 u_cmat read pins came to 79 fF against the
 # pins' 64 fF, and two SRAM inputs driven from afar to 0.635 ns of slew
 # against 0.595 ns (run 10). A buffer beside each such pin isolates its wire.
@@ -53,7 +79,7 @@ foreach master $sram_masters {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master} continue
         set box [$inst getBBox]
-        set offset [expr {round($sram_halo / 2 * $dbu)}]
+        set offset [expr {round(($sram_pin_keepout + 2.0) * $dbu)}]
         foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
             set net [get_nets -quiet -of_objects $pin]
             if {$net eq "" || [string match *CLK [get_full_name $pin]]} continue

@@ -156,6 +156,7 @@ set hold_margin 0.03
 set diode_cell sg13g2_antennanp
 set sram_pin_buffer sg13g2_buf_4
 set sram_pin_reach 100
+set sram_pin_keepout 4.0
 set route_setup_margin 0.1
 set rcx_rules $platform/rcx_patterns.rules
 set wire_cap_scale {slow 1.12 fast 0.88}
