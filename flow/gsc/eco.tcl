@@ -18,6 +18,7 @@ set stage [setting_from_env ECO_STAGE eco]
 set report_file $build_dir/[string map {8_ ""} $to].rpt
 read_db $build_dir/$from.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Read both corners, both modes' constraints and the routed parasitics
 source flow/gsc/timing.tcl
@@ -99,6 +100,29 @@ for {set round 1} {$round <= 3} {incr round} {
     }
 }
 puts "eco: $mended delay cells put in front of pins that hold repair left"
+
+# Put a buffer in front of SRAM inputs near their slew limit
+# The SRAMs' inputs allow 0.595 ns at slow. In run 13's routed chip a hold
+# delay cell from the tree stage drove u_cmat's A_DIN[43] and a 196 um wire
+# beside it, at 0.613 ns; this buffer takes the pin over, within 10%.
+set sram_slew_limit [expr {0.595 * 0.9}]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    set box [$inst getBBox]
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {[string match *CLK [get_full_name $pin]] || [get_property $pin slew_max] <= $sram_slew_limit} continue
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set offset [expr {round(($sram_pin_keepout + 2.0) * $dbu)}]
+        set place_y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
+        incr sram_buffers
+        insert_buffer -buffer_cell $sram_pin_buffer -load_pins [list $pin] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($place_y) / $dbu}]] \
+            -buffer_name eco_sram_$sram_buffers -net_name eco_sram_${sram_buffers}_net
+        puts "eco: $sram_pin_buffer in front of [get_full_name $pin]"
+    }
+}
+puts "eco: $sram_buffers SRAM inputs buffered"
 set_placement_padding -global -left 1 -right 1
 # A hold buffer at a crowded pin may find no row within that reach: those
 # nets are routed again anyway, so the flow's own limit then applies.
