@@ -32,8 +32,23 @@ proc slack_line {} {
 set before [slack_line]
 puts "eco: before, $before"
 
+# Find the SRAM inputs near their slew limit
+# The SRAMs' inputs allow 0.595 ns at slow. In run 13's routed chip a hold
+# delay cell from the tree stage drove u_cmat's A_DIN[43] and a 196 um wire
+# beside it, at 0.613 ns. Each such pin gets a buffer of its own, within 10%.
+set sram_slew_limit [expr {0.595 * 0.9}]
+set slow_sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {[string match *CLK [get_full_name $pin]] || [get_property $pin slew_max] <= $sram_slew_limit} continue
+        lappend slow_sram_pins $pin
+    }
+}
+puts "eco: [llength $slow_sram_pins] SRAM inputs over [format %.3f $sram_slew_limit] ns of slew"
+
 # Pass the routed chip on unchanged when nothing fails
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [llength $slow_sram_pins] == 0} {
     file copy -force $build_dir/$from.spef $build_dir/$to.spef
     hold_record $stage {}
     write_db $build_dir/$to.odb
@@ -101,26 +116,19 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "eco: $mended delay cells put in front of pins that hold repair left"
 
-# Put a buffer in front of SRAM inputs near their slew limit
-# The SRAMs' inputs allow 0.595 ns at slow. In run 13's routed chip a hold
-# delay cell from the tree stage drove u_cmat's A_DIN[43] and a 196 um wire
-# beside it, at 0.613 ns; this buffer takes the pin over, within 10%.
-set sram_slew_limit [expr {0.595 * 0.9}]
+# Put a buffer in front of each slow SRAM input, outside the macro
 set sram_buffers 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $sram_masters} continue
-    set box [$inst getBBox]
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-        if {[string match *CLK [get_full_name $pin]] || [get_property $pin slew_max] <= $sram_slew_limit} continue
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        set offset [expr {round(($sram_pin_keepout + 2.0) * $dbu)}]
-        set place_y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
-        incr sram_buffers
-        insert_buffer -buffer_cell $sram_pin_buffer -load_pins [list $pin] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($place_y) / $dbu}]] \
-            -buffer_name eco_sram_$sram_buffers -net_name eco_sram_${sram_buffers}_net
-        puts "eco: $sram_pin_buffer in front of [get_full_name $pin]"
-    }
+foreach pin $slow_sram_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set offset [expr {round(($sram_pin_keepout + 2.0) * $dbu)}]
+    set place_y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
+    incr sram_buffers
+    insert_buffer -buffer_cell $sram_pin_buffer -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($place_y) / $dbu}]] \
+        -buffer_name eco_sram_$sram_buffers -net_name eco_sram_${sram_buffers}_net
+    puts "eco: $sram_pin_buffer in front of [get_full_name $pin]"
 }
 puts "eco: $sram_buffers SRAM inputs buffered"
 set_placement_padding -global -left 1 -right 1
