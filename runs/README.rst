@@ -126,9 +126,33 @@ figure. The records beside this table give cause and fix.
      - 
      - 
 
+   * - 12
+     - ``ecu``, ``gsc``
+     - tree trials, placement, ECO and route trials on run 10's databases;
+       clean ``make signoff`` with the budgeted tree, per-corner parasitics
+       and the two-round ECO, full sign-off of both
+     - +0.203 (sign-off)
+     - 0.000
+     - 0.035 fast (sign-off)
+     - 0
+     - 0 (sign-off drc), 0 (router)
+     - 494,638
+
+   * - 13
+     - ``gsc``
+     - route, ECO and sign-off again from run 12's tree, with SRAM pin
+       buffers outside the narrowed halos
+     - +0.343 (sign-off)
+     - 0.000
+     - 0.035 fast (sign-off)
+     - 0
+     - 0 (sign-off drc), 0 (router)
+     - 494,317
+
 Records: ``r01_first_synthesis.rst``, ``r02_tile_height.rst``,
 ``r03_chip_placement.rst``, ``r04_bench_latency.rst``,
 ``r05_chip_congestion.rst``, ``r06_tile_route.rst``, ``r07_tile_scan.rst``,
 ``r08_chip_scan_and_tree.rst``, ``r09_chip_route.rst``,
-``r10_chip_closure.rst`` (runs 10 and 11). Short excerpts of the sign-off
+``r10_chip_closure.rst`` (runs 10 and 11), ``r12_clock_budget.rst`` (runs
+12 and 13 with their trials). Short excerpts of the sign-off
 reports are in ``excerpts/``.

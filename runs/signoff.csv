@@ -16,3 +16,21 @@ ecu,setup_slack_ns,0.386403
 ecu,synth_cells,3108
 ecu,timed_endpoints,3159
 ecu,wire_length_um,222689
+gsc,bench_event_interval_cycles,32
+gsc,bench_events_dropped,0
+gsc,bench_latency_cycles,128
+gsc,bench_workload_end_ns,179345
+gsc,bench_workload_start_ns,82415
+gsc,cell_area_um2,494317
+gsc,core_area_um2,3.05878e+06
+gsc,die_area_um2,5.89033e+06
+gsc,excepted_endpoints,594
+gsc,exceptions,15
+gsc,hold_slack_ns,0.03462
+gsc,max_delays_ns,10
+gsc,period_ns,10
+gsc,power_mw,67.4074
+gsc,setup_slack_ns,0.343047
+gsc,synth_cells,16485
+gsc,timed_endpoints,25913
+gsc,wire_length_um,1.7418e+06
