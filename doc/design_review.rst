@@ -203,3 +203,83 @@ Found by placement
      - ``u_cmat`` on the north edge of the west column facing the band,
        ``u_ring`` below its east end
      - run 5: overflow 0, core WNS -0.040 ns
+
+Found by the chip's closure runs
+--------------------------------
+
+Run 10 left the chip at SIGNOFF FAIL with 23 checks passing. Reading its
+reports gave the findings below. Each names its cause as found in the
+reports, the fix now in the flow or the constraints, and the run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - Flops at 2.94 to 4.82 ns and SRAM pins at 2.62 to 4.56 ns at slow,
+       1.88 ns of skew. The trunk ended at the spine's centre at 1.56 ns, four
+       wire repeaters (0.55 ns) reached the tree's root, the tree had seven
+       levels, and ``u_ring``'s SRAM hung on the root net
+     - high
+     - A budgeted tree: trunk of four ``buf_16`` to a hub level with the
+       register tree's loads, the tree built from the hub, balanced by arrival
+       in four rounds, and SRAM, tile and test-mux pins hung by arrival. The
+       tree stage reports each part (``cts_budget.rpt``)
+     - run 12: flops 2.200 to 2.629 ns slow and 0.939 to 1.135 ns fast, SRAM pins within 0.214 ns (flat); the shift mode's skew is still 1.038 ns (DR-23)
+   * - DR-23
+     - Shift port skew 1.603 ns against 1.2 ns. The test clock mux was tapped
+       off the trunk's first buffer, so 642 flops ran 1.6 ns ahead of the
+       mean, only to meet a 1 ns tester hold on the event inputs
+     - medium
+     - The tester drives inputs 5 to 10 ns after the ``clk`` edge in the
+       40 ns shift cycle, and the mux is hung on the balanced tree by arrival
+     - run 12: sign-off port skew 0.672 ns, clocks pass in both modes; the own report's shift skew misses (the mux found no net near its arrival)
+   * - DR-24
+     - The flow's one-model extraction read run 10's routed chip at
+       +0.247 ns where the same wires at sign-off's slow corner read
+       -0.407 ns, so repair passed a path that sign-off failed by 0.256 ns
+     - high
+     - Route and ECO read the extracted SPEF into each corner with sign-off's
+       capacitance scale (1.12 slow, 0.88 fast)
+     - run 12: the flow read +0.201 ns after routing and sign-off +0.203 ns
+   * - DR-25
+     - Four ``buf_1`` in series, 0.42 to 0.57 ns each on fanouts of 6 to 8,
+       on the failing path. The kit's fanout limit of 8 made the placer's
+       repair split 1,003 nets into chains of its smallest buffer
+     - medium
+     - ``buf_1`` is kept out of repair at every stage. Placement reads core
+       WNS 0.000 ns in place of -0.064 ns for 1.2% more cell area
+     - run 12: no ``buf_1`` in repair; setup met at every stage after the tree
+   * - DR-26
+     - Twelve ``u_cmat`` read pins drove up to 79 fF against 64 fF, and
+       ``A_WEN`` of ``u_ring`` and ``A_DIN[26]`` of ``u_seg`` saw 0.635 and
+       0.602 ns of slew against 0.595 ns. The flow's estimate put them within
+       their limits
+     - medium
+     - A ``buf_4`` at the macro edge on every SRAM pin net that reaches more
+       than 100 um, and repair at global route with a 10% slew and
+       capacitance margin
+     - run 12: three u_cmat pins still over, their buffers pushed out of the halo; run 13 with 4 um halos and the ECO's SRAM input buffers: electrical 19 of 19
+   * - DR-27
+     - The root of ``u_comp``'s ``product_clk`` tree drove 16 loads against
+       the kit's limit of 8
+     - medium
+     - Tree nets over the fanout limit are split by place after the tree is
+       built
+     - run 12: electrical has no fanout item (four nets split)
+   * - DR-28
+     - The hold-area check could not tie the chip's 888 hold-named cells to
+       the 422 that the repair logs reported, so it refused the figure. The
+       resizer sets its count of inserted hold buffers back to zero each
+       time it undoes one, so RSZ-0032 counts only those after the last undo
+       (run 10's tree stage: 779 kept, 419 reported)
+     - low
+     - Each stage records the cells that its hold repair adds, and the check
+       counts the recorded cells still in the database
+     - run 12: chip 264 cells (0.87%), tile 152 (3.33%), all recorded; bad case ``measure-hold-area-bad``

@@ -7,8 +7,8 @@ netlists, a timing model of each level at each corner, the parasitics on
 which timing was closed and the constraints of both modes. A manifest lists
 every view with its size and checksum. ``make handoff`` writes the folder
 from what ``make signoff`` left, and then reads each view back into a tool.
-It never builds a stage of the flow. The figures in this guide come from a
-development run on the databases of run 10 (see `Figures of run 10`_).
+It never builds a stage of the flow. The figures in this guide come from the
+hand-off of run 13 (see `Figures of run 13`_).
 
 The views
 ---------
@@ -68,7 +68,7 @@ Netlists
 The netlists leave out the cells that have no signal pin, which are the
 fill, the pad spacers and corners, and the supply pads. Sign-off's own
 export does the same, so the names in the netlists match its parasitics. For
-run 10 the chip netlist is byte for byte the same as sign-off's export. The
+run 13 the chip netlist is byte for byte the same as sign-off's export. The
 bond pads stay in, with no timing and no Liberty.
 
 The four supply bond pads connect to ``VDD``, ``VSS``, ``IOVDD`` and
@@ -296,7 +296,7 @@ the output delays that name them. These clocks sit on output ports, and with
 them the model turns the arcs of each port into arcs from the port to itself
 with negative delays. Without them, the two ports get ``rising_edge`` and
 ``falling_edge`` arcs from ``clk``, the clock that they forward. The model
-sets every port delay aside in any case. In run 10 at slow, every other pin
+sets every port delay aside in any case. In run 13 at slow, every other pin
 of the model came out the same either way.
 
 For an arc from a clock edge to an output, ``write_timing_model`` writes both
@@ -304,7 +304,7 @@ output transitions. For a transition that no path makes, it fills in a value
 that it never set, and that value changes from run to run. The forwarded
 clocks leave the core inverted, so the rising edge of ``clk`` makes only a
 falling ``res_clk``. After writing, the session therefore takes out the
-tables of each transition that it finds no path for. In run 10 these were 8
+tables of each transition that it finds no path for. In run 13 these were 8
 tables, all on ``res_clk`` and ``chg_clk``, and the log lists them. The model
 also writes the arcs of a pin in an order that changes from run to run, so
 the session sorts the timing groups of each pin. The same timing then gives
@@ -322,58 +322,60 @@ the model:
 - It has no path exceptions. Where the SDC bounds a port with
   ``set_max_delay -ignore_clock_latency`` (``rst_n``, ``drop_sync``,
   ``stream_rdy``, ``fault``, and the crossing from ``ev_clk`` to ``clk``),
-  the model still counts the insertion delay. It is then optimistic by up to
-  about 4 ns on those inputs and pessimistic on ``fault``. Use the flat views
-  (netlists, SPEF and SDC) for those ports.
+  the model still counts the insertion delay. In run 13 at slow it is then
+  optimistic by up to 2.2 ns on those inputs and pessimistic by 2.2 ns on
+  ``fault``. Use the flat views (netlists, SPEF and SDC) for those ports.
 
 ``make handoff-compare`` times the func SDC of the hand-off once on the flat
 chip and once on a wrapper that holds the model, and prints the worst slack
 of each port both ways. The corner is slow unless you set
 ``HANDOFF_COMPARE_CORNER`` to typ or fast.
 
-Figures of run 10
+Figures of run 13
 -----------------
 
-These figures come from a development run of ``make handoff THREADS=4`` on
-the databases of run 10, linked into a development build folder. The run was
-made from commit ``4120d42`` with other work in progress in the tree, so the
-manifest reads ``4120d42...-dirty``. The machine was shared with the runs of
-other sessions, so the times are given as ranges.
+These figures come from ``make handoff THREADS=4`` on the build folder of
+run 13, whose chip was finished by commit ``29803e9``. The views were made by
+the scripts and constraints of the same commit, ``29803e9``, in a checkout
+whose uncommitted changes were in documents and run records only, so the
+manifest reads ``29803e9...-dirty``. The chip's sign-off ran on the same
+machine at the same time, and each step was timed once, so the times are
+those of a loaded machine.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step (run 10, 4 threads)
+   * - Step (run 13, 4 threads)
      - Time
    * - ``make handoff``, from an empty folder
-     - 1 min 37 s to 1 min 39 s
+     - 1 min 33 s
    * - Views, within that run
-     - About 1 min
+     - About 55 s
    * - Chip Liberty, each corner
-     - 12 to 16 s
+     - 13 to 15 s
    * - Chip LEF
-     - 7 s
+     - 6 s
    * - Read-back, within that run
-     - 40 s
+     - 37 s
    * - ``make handoff`` again with nothing changed (hashing the inputs, the
        manifest and the read-back)
-     - 47 to 50 s
+     - 45 s
    * - ``make handoff-check-bad``
-     - 46 to 50 s
+     - 48 s
    * - ``make handoff-compare`` (slow)
-     - 22 to 32 s
+     - 24 s
 
 .. list-table::
    :header-rows: 1
 
-   * - Views (run 10)
+   * - Views (run 13)
      - Size
    * - All 22 views
-     - 210.6 MB
+     - 209.3 MB
    * - ``gsc.gds``
-     - 105.3 MB
+     - 105.0 MB
    * - ``gsc_CORNER.spef``, each
-     - 27.9 MB
+     - 27.6 MB
    * - ``ecu_CORNER.spef``, each
      - 3.8 MB
    * - ``gsc.v``
@@ -383,39 +385,39 @@ other sessions, so the times are given as ranges.
    * - ``ecu_CORNER.lib``, each
      - 54 kB
 
-All 23 lines of the read-back passed in run 10. Some of them are shown here.
+All 23 lines of the read-back passed in run 13. Some of them are shown here.
 
 .. code-block:: text
 
-   PASS gsc.gds: KLayout read: top cell gsc, 2427.000 x 2427.000 um, 284 cells, seal ring of 24 shapes
-        around every cell, 410624 fill shapes on 9 layers, 6 copies of ecu
+   PASS gsc.gds: KLayout read: top cell gsc, 2427.000 x 2427.000 um, 285 cells, seal ring of 24 shapes
+        around every cell, 406783 fill shapes on 9 layers, 6 copies of ecu
    PASS gsc.lef: OpenROAD read_lef: macro gsc 2427.000 x 2427.000 um, 56 signal pins as in gsc.v,
         supplies IOVDD, IOVSS, VDD, VSS
-   PASS gsc.v: Yosys read_verilog, cells as black boxes, hierarchy -check -top gsc: 23642 cells in gsc,
+   PASS gsc.v: Yosys read_verilog, cells as black boxes, hierarchy -check -top gsc: 23041 cells in gsc,
         among them 6 copies of ecu, whose module holds 3886 cells
    PASS gsc_slow_1p08V_125C.lib: OpenSTA read_liberty: cell gsc, 56 pins as in gsc.v, 81 timing groups;
-        gsc_func.sdc on a wrapper: setup WNS -0.068 ns, hold WNS 0.960 ns
-   PASS gsc_slow_1p08V_125C.spef: OpenSTA read_spef on gsc.v at slow_1p08V_125C: 23305 nets, with
+        gsc_func.sdc on a wrapper: setup WNS 1.188 ns, hold WNS 0.242 ns
+   PASS gsc_slow_1p08V_125C.spef: OpenSTA read_spef on gsc.v at slow_1p08V_125C: 22744 nets, with
         ecu_slow_1p08V_125C.spef under its 6 copies of ecu, every loaded driver annotated
    PASS gsc_func.sdc: OpenSTA read_sdc on gsc.v with its parasitics at slow_1p08V_125C: no warnings,
-        clocks clk, ev_clk, res_clk, chg_clk; setup WNS -0.256 ns, hold WNS 0.158 ns
+        clocks clk, ev_clk, res_clk, chg_clk; setup WNS 0.343 ns, hold WNS 0.128 ns
    handoff-check: build/handoff: 23 passed, 0 failed
 
-The read-back of the SDC files on the hand-off views gives sign-off's slacks
-at slow, with one exception.
+The read-back of the SDC files on the hand-off views gives the slacks of
+run 13's sign-off at slow, with one exception.
 
 .. list-table::
    :header-rows: 1
 
-   * - Constraints (run 10, slow)
+   * - Constraints (run 13, slow)
      - Setup WNS (ns)
      - Hold WNS (ns)
    * - ``gsc_func.sdc``
-     - -0.256
-     - 0.158
+     - 0.343
+     - 0.128
    * - ``gsc_shift.sdc``
-     - 3.805
-     - 0.158, against 0.052 in sign-off
+     - 4.562
+     - 0.178, against 0.180 in sign-off
    * - ``ecu_func.sdc``
      - 0.386
      - 0.178
@@ -423,12 +425,12 @@ at slow, with one exception.
      - 0.431
      - 0.178
 
-The shift hold slack of the chip differs because the tree held an
-uncommitted change to ``constraints/gsc_shift.sdc``, which raised the minimum
-tester input delay from 1.0 to 5.0 ns. The ``dirty`` note of the manifest
-exists for this case.
+The worst shift hold path of the read-back lies inside a tile and ends at a
+data input of a vertex-bank SRAM, with the 0.178 ns of the tile's own
+sign-off. Sign-off's hold figure for the chip names a path outside the tiles.
+The 0.002 ns between the two has not been traced further.
 
-The next table compares the model with the flat chip at slow in run 10
+The next table compares the model with the flat chip at slow in run 13
 (``make handoff-compare``). The slacks are worst slacks in ns, and a
 positive difference means that the model is optimistic.
 
@@ -442,57 +444,57 @@ positive difference means that the model is optimistic.
      - Model - flat
    * - ``ev_d``, ``ev_valid``, ``ev_frame`` (against ``ev_clk``)
      - setup
-     - 0.387
-     - 2.487
-     - +0.29 to +0.32, except +2.10 and +2.56 on ``ev_d[0]`` and ``ev_d[3]``
+     - 3.229
+     - 3.895
+     - +0.25 to +0.32, except +1.17 and +1.19 on ``ev_d[0]`` and ``ev_d[3]``
    * -
      - hold
-     - 0.871
-     - 1.014
-     - +0.14 to +0.21
+     - 0.128
+     - 0.242
+     - +0.11
    * - ``res_d``, ``res_valid`` (against ``res_clk``)
      - setup
-     - 1.584
-     - 1.290
-     - -0.29 to -0.46
+     - 1.395
+     - 1.188
+     - -0.16 to -0.26
    * -
      - hold
-     - 1.169
-     - 1.033
-     - -0.13 to -0.30
+     - 1.647
+     - 1.567
+     - -0.01 to -0.11
    * - ``chg_code``, ``chg_dir``, ``chg_strobe`` (against ``chg_clk``)
      - setup
-     - 2.092
-     - 1.625
-     - -0.41 to -0.47
+     - 1.913
+     - 1.636
+     - -0.26 to -0.28
    * -
      - hold
-     - 1.247
-     - 0.960
-     - -0.26 to -0.31
+     - 1.409
+     - 1.301
+     - -0.11 to -0.12
    * - ``rst_n``, ``drop_sync``, ``stream_rdy`` (max delay)
      - setup
-     - 6.277
-     - 8.472
-     - +2.20 to +3.96
+     - 8.171
+     - 9.769
+     - +1.10 to +2.23
    * - ``fault`` (max delay)
      - setup
-     - 3.805
-     - -0.068
-     - -3.87
+     - 4.562
+     - 2.393
+     - -2.17
 
 The worst paths of ``ev_d[0]`` and ``ev_d[3]`` are scan data into ``clk``
 flops under the ``-ignore_clock_latency`` bound, which gives them the larger
 difference.
 
 At typ and fast the differences are smaller. At fast the model differs from
-the flat chip by -0.15 to -0.22 ns on ``res_d`` setup, by +0.15 ns and more
-on ``ev_d`` setup, and by -1.64 ns on ``fault``.
+the flat chip by -0.10 to -0.14 ns on ``res_d`` setup, by +0.13 ns and more
+on ``ev_d`` setup, and by -0.97 ns on ``fault``.
 
-Where the ports are timed against a clock, the model is within half a
-nanosecond of the flat chip, and the derates make most of the gap. The input
-checks of the model carry no derate, so the model is optimistic there. On
-the outputs, the wrapper derates each whole arc including the clock
+Where the ports are timed against a clock, the model is within a third of a
+nanosecond of the flat chip, and the derates make most of the setup gap. The
+input checks of the model carry no derate, so the model is optimistic there.
+On the outputs, the wrapper derates each whole arc including the clock
 insertion, with no credit for the clock path that launch and capture share
 inside the chip, so the model is pessimistic there. The next table gives the
 differences with the derate lines taken out of the SDC on both sides.
@@ -500,15 +502,16 @@ differences with the derate lines taken out of the SDC on both sides.
 .. list-table::
    :header-rows: 1
 
-   * - Check (run 10, slow, no derates)
+   * - Check (run 13, slow, no derates)
      - Model - flat (ns)
    * - Output setup
-     - Within 0.05
+     - -0.05
    * - Output hold
-     - Within 0.11
+     - +0.10 to +0.11
    * - Input setup
-     - +0.16
+     - +0.16, except +1.13 and +1.16 on ``ev_d[0]`` and ``ev_d[3]``
    * - Input hold
-     - +0.05
+     - +0.05 to +0.06
 
-The max-delay ports stay 2 to 4 ns off without the derates.
+Without the derates the model is optimistic by about 0.1 ns on output hold.
+The max-delay ports stay 1.1 to 2.2 ns off without the derates.

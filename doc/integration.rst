@@ -7,6 +7,21 @@ the north end of the west side and the pins numbered counter-clockwise. The
 edge-crossing tile ``ecu`` is a hardened block inside it, delivered with its
 own views so that the chip can be timed and checked with it as a macro.
 
+What is signed off
+------------------
+
+Release 1.0 is signed off at both levels on run 13: ``signoff run`` judged
+SIGNOFF PASS at the tile (28 checks) and at the chip (29 checks), covering
+function, equivalence with the RTL, timing in the functional and scan shift
+modes at three corners, electrical limits, clocks, power and drop, layout
+rules, LVS and antennas. The project's own measurements cover what sign-off
+does not judge, and all of them pass except one. The flops' clock skew in the
+scan shift mode at the slow corner is 1.053 ns against the 0.6 ns of the GSC
+specification, because the input domain's test clock arrives late in that
+mode. Shift timing itself passes with at least 4.5 ns of setup and 0.18 ns of
+hold at slow, so the miss affects no path, only the stated skew. Nothing has
+been built in silicon.
+
 Views
 -----
 
@@ -42,13 +57,17 @@ committed, because every file comes from ``make``.
      - the chip with seal ring and fill
    * - SPEF
      - ``build/ecu/6_route.spef``
-     - ``build/gsc/8_eco.spef``
-     - the flow's extraction, one model for all corners
+     - ``build/gsc/8_eco.spef``, ``8_eco_slow.spef``, ``8_eco_fast.spef``
+     - the flow's extraction, one model for all corners in the tile and one
+       file a corner in the chip
 
 The tile's timing views are written from a session that holds one corner, so
 the fast view carries the fast clock-to-output. The flow's SPEF serves its own
-repair. Sign-off extracts each corner itself, and in run 10 its slow corner
-had about 10% more wire capacitance than the flow's.
+repair. The chip's flow times its slow and fast corners on copies of it that
+carry sign-off's capacitance scale, 1.12 at slow and 0.88 at fast against 1.0
+at typical, so its repair sees the wire load that sign-off times. The hand-off
+views carry sign-off's own SPEF of each corner instead (GSC hand-off views,
+Parasitics).
 
 Package and pad ring
 --------------------
@@ -144,7 +163,7 @@ metal from Metal2 to TopMetal2 with a passivation opening of about 65.7 um),
 centred on its pad cell between the cell and the seal ring. The bond pad
 centres are therefore 105 um from the die edge and 88 um apart, with 18 um
 between neighbouring pads. The GSC pad list gives each pin's pad cell, supply
-domain and bond pad centre from run 10's final database.
+domain and bond pad centre from run 13's final database.
 
 ESD protection is the kit's, inside the pad cells. Each signal pad has
 diodes from the pin to ``IOVDD`` and ``IOVSS``, inputs add a series resistor
@@ -179,7 +198,7 @@ TopMetal2 mesh carries the supply over the core. The tile's supply pins are on
 TopMetal1, and the chip grid joins them from TopMetal2. The static IR drop
 limit of 3% per rail is shared: 1% inside each tile and 2% at the chip level.
 
-The power figure of run 10 is 66.2 mW under the bench's workload at the
+The power figure of run 13 is 67.4 mW under the bench's workload at the
 typical corner, of which 28.2 mW is in the pads. The currents below follow
 from it. Most of the pads' share charges the board's 10 pF loads from
 ``IOVDD``, because the two forwarded clocks alone take 10.9 mW each (10 pF at
@@ -190,16 +209,16 @@ rest on ``VDD``. The pad cells' small share on ``VDD`` is not separated.
    :header-rows: 1
 
    * - Supply
-     - Power (run 10)
+     - Power (run 13)
      - Mean current
      - Per supply pad
    * - ``VDD``, 1.2 V
-     - 38.0 mW (core cells, SRAMs and the six tiles)
-     - 31.7 mA
-     - 4.0 mA
+     - 39.2 mW (core cells, SRAMs and the six tiles)
+     - 32.6 mA
+     - 4.1 mA
    * - ``IOVDD``, 3.3 V
      - 28.2 mW (pads and their loads)
-     - 8.5 mA
+     - 8.6 mA
      - 2.1 mA
 
 These are means over the workload. Peak and cycle-by-cycle currents, and the
@@ -210,18 +229,18 @@ currents at the slow and fast corners, have not been computed.
 
    * - Grid figure
      - Limit
-     - Run 10
+     - Run 13
    * - Static IR drop, tile and chip added (own measurement)
      - 3%
-     - 0.47% at worst (``VSS``, 5.6 mV)
+     - 0.48% at worst (``VSS``, 5.7 mV)
    * - Static IR drop at the chip level (sign-off)
      - 2%
-     - 0.52%
+     - 0.56%
    * - DC current density (own measurement)
      - the kit's limit per layer
      - 44 of 44 layers and nets within their limits, both levels
 
-The die holds no decoupling cells at either level, and run 10's final
+The die holds no decoupling cells at either level, and run 13's final
 databases of the chip and the tile contain none. The finish stages place plain
 fill only, because the kit's decap cells can break M1.b beside the routed
 wires. The only capacitance on the die is that of the grid, the wells and the
@@ -270,8 +289,8 @@ Board timing
    * - ``fault``
      - a level, read at the host's own pace
 
-In run 10 the result and charge outputs meet these budgets at all three
-corners.
+In run 13 the result and charge outputs meet these budgets at all three
+corners (GSC board timing sheet, Figures of run 13).
 
 Configuration load order
 ------------------------
@@ -359,3 +378,35 @@ After the commit, set A is the shadow and its matrix and vertex banks still
 hold whatever the SRAMs held at power-up. You must write the whole of set A
 before any later commit. The GSC interface specification (Shadow sets and
 commit, Vertex-bank requests, Drop timeline) gives the rules behind each wait.
+
+Making a change as an ECO
+-------------------------
+
+Once a release is signed off, its databases are frozen, and a later change is
+made on the routed chip rather than by building it again. No change has been
+made this way yet, so the ``eco/`` folder and the ECO sign-off configuration
+below do not exist in this release. The steps are:
+
+1. Write the change as a script in ``eco/`` (for example
+   ``eco/01_fault_mask.tcl``) that opens ``build/gsc/final.odb``, makes the
+   edit with OpenROAD commands, and writes a database of its own. A timing
+   fix sizes cells, inserts buffers or swaps pins. A functional fix needs the
+   RTL change synthesised first, and the changed registers' fan-in cones
+   copied into the database, because no tool here computes a functional
+   patch. Spare cells, if they are added later, must be created after global
+   placement with their inputs tied.
+2. Route the change as the chip's ECO stage does (``flow/gsc/eco.tcl``):
+   incremental global routing, the wires of every touched net taken up,
+   detailed routing of those nets, antenna repair, and extraction read into
+   each corner with sign-off's capacitance scale. Then fill and stream the
+   chip with ``make finish-gsc stream-gsc`` from the patched database.
+3. Add a make target for the script, so that the patched chip rebuilds from
+   committed files like every other stage.
+4. Sign the patched chip off with a configuration of its own, which includes
+   the chip's limits and adds a ``[frozen]`` table with the released
+   database as its start, the parts that must not change
+   (``keep = ["ports", "pins", "outline", "clock_tree"]``, and ``"logic"``
+   for a timing fix) and the layers that may (for a metal-only change).
+   A removed cell or an added flop must be listed under ``except`` with its
+   reason. For a functional change, ``files.synth`` names the new netlist,
+   so that the equivalence check proves the patch against the new RTL.
