@@ -17,9 +17,11 @@ final database).
 
 ## Status
 
-Both levels are signed off. Run 13 rebuilt the chip in a clean clone with
-`make signoff THREADS=8`, and `signoff run` judged SIGNOFF PASS at the chip
-(29 checks, with `--record`) and at the tile (28 checks). One of the
+Both levels are signed off. Run 13 rebuilt the chip from its floorplan to
+GDS with `make signoff THREADS=8` in a clean clone that started from run 12's
+build folder (run 12 had built both levels from an empty folder), and `signoff
+run` judged SIGNOFF PASS at the chip (29 checks, with `--record`) and at the
+tile (28 checks). One of the
 project's own measurements still misses: the flops' clock skew in the
 scan shift mode at the slow corner, 1.053 ns against 0.6 ns, listed in
 `signoff/pending` with its cause. Run 13 was built in three parts rather
