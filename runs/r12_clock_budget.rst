@@ -312,6 +312,10 @@ chip's was started by hand with ``--record`` in place of the one that
      - 492,858 um2
      - 494,317 um2
 
+``signoff run --release`` then ran on the same build at both levels: SIGNOFF
+PASS, 28 checks at the tile and 30 at the chip, whose record item compared
+20 figures with ``runs/signoff.csv`` within 2%.
+
 Not done or not checked
 -----------------------
 

@@ -50,7 +50,7 @@ independent.
 
 ## Release 1.0
 
-Release 1.0 is commit @@RELCOMMIT@@, tagged `v1.0`. Its flow files are
+Release 1.0 is the commit tagged `v1.0`. Its flow files are
 those that built run 13 (commit `29803e9`); later commits change documents
 and records only. It holds the RTL, the flow that builds both levels to a
 filled, sealed GDS, the constraints of both modes, the sign-off
@@ -59,7 +59,10 @@ specification, pad list, board timing sheet, integration notes and hand-off
 guide. `make signoff` followed by `make handoff` builds every view.
 
 It was signed off with `signoff` 1.6d on run 13: SIGNOFF PASS at both
-levels, chip figures recorded in `runs/signoff.csv`. @@RELEASE_RUN@@
+levels, chip figures recorded in `runs/signoff.csv`. `signoff run --release`
+then passed at both levels on the same build: SIGNOFF PASS, 28 checks at the
+tile and 30 at the chip, record 20 of 20 within 2% of the recorded figures
+(`runs/excerpts/release_run13.txt`).
 
 What stays open: the shift mode's flop skew at slow, 1.053 ns against
 0.6 ns (own clock report; sign-off's clock checks pass), caused by the test
