@@ -195,9 +195,10 @@ picture: $(GSC)/final.odb $(ECU)/6_final.odb
 	    $(OPENROAD) -log $(ECU)/logs/picture.log scripts/layout_picture.tcl
 
 # Full build and sign-off of both levels, with the own measurements
+# RECORD=1 renews runs/signoff.csv (signoff run --record at both levels).
 .PHONY: signoff
 signoff:
-	THREADS=$(THREADS) BUILD_ROOT=$(BUILD_ROOT) scripts/signoff_all.sh
+	THREADS=$(THREADS) BUILD_ROOT=$(BUILD_ROOT) RECORD=$(RECORD) scripts/signoff_all.sh
 
 # Four-state check that no output is unknown once reset has acted, and its
 # bad case, a run with the reset left out, which must fail

@@ -4,6 +4,10 @@
 cd "$(dirname "$0")/.."
 threads=${THREADS:-4}
 build=${BUILD_ROOT:-build}
+# RECORD=1 renews runs/signoff.csv with both levels' figures, after a change
+# that moves them; commit the file afterwards
+record=()
+if [ -n "${RECORD:-}" ]; then record=(--record); fi
 summary=$build/signoff_all.txt
 mkdir -p "$build"
 : > "$summary"
@@ -33,8 +37,8 @@ step build_ecu make finish-ecu views-ecu THREADS="$threads"
 step build_gsc make stream-gsc THREADS="$threads"
 
 # Sign off the tile, then the chip, which reads the tile's run
-step signoff_ecu signoff run signoff/ecu.toml -j "$threads" --out "$build/signoff/ecu"
-step signoff_gsc signoff run signoff/gsc.toml -j "$threads" --out "$build/signoff/gsc"
+step signoff_ecu signoff run signoff/ecu.toml -j "$threads" --out "$build/signoff/ecu" "${record[@]}"
+step signoff_gsc signoff run signoff/gsc.toml -j "$threads" --out "$build/signoff/gsc" "${record[@]}"
 
 # Measure what sign-off does not
 for target in measure-flat-timing measure-clock measure-hold-area measure-utilization measure-ir \

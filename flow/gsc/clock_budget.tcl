@@ -2,7 +2,10 @@
 
 # Report the chip clock's arrival part by part, at slow (late) and fast (early)
 # The tiles' flops are estimated as their pin's arrival plus the tile's own
-# tree, since the tile is an abstract here.
+# tree, since the tile is an abstract here. The input domain's flops take clk
+# through the test clock mux in shift, and their late arrival is that path's
+# as long as clk reaches the mux after ev_clk does. Their early arrival is
+# ev_clk's, so at fast they are left out.
 proc clock_budget {file title} {
     global trunk_hub tile_insertion tile_insertion_fast
     set block [ord::get_db_block]
@@ -14,6 +17,7 @@ proc clock_budget {file title} {
         set gated {}
         set srams {}
         set tiles {}
+        set input {}
         foreach pin [get_pins -hierarchical {*/CLK */A_CLK */clk}] {
             set iterm [sta::sta_to_db_pin $pin]
             if {$iterm eq "NULL" || $iterm eq ""} continue
@@ -55,22 +59,28 @@ proc clock_budget {file title} {
                 }
                 if {$source ne "" && [$source getName] eq "u_pad_clk"} {
                     lappend [expr {$gate ? "gated" : "free"}] $arrival
+                } elseif {$source ne "" && [string match *u_input_clock.u_mux [$source getName]] && $kind eq "max"} {
+                    lappend input $arrival
                 }
             }
         }
-        dict set parts $kind [list $pad $hub $free $gated $srams $tiles]
+        dict set parts $kind [list $pad $hub $free $gated $srams $tiles $input]
     }
     set out [open $file a]
     puts $out "$title"
     foreach {kind corner} {max slow min fast} {
-        lassign [dict get $parts $kind] pad hub free gated srams tiles
+        lassign [dict get $parts $kind] pad hub free gated srams tiles input
         set tile_flops {}
         set inside [expr {$corner eq "slow" ? $tile_insertion : $tile_insertion_fast}]
         foreach arrival $tiles { lappend tile_flops [expr {$arrival + $inside}] }
         set flops [concat $free $gated $tile_flops]
         set lines [list [format "  %s: pad %.3f ns, hub %.3f ns (trunk %.3f ns)" $corner $pad $hub [expr {$hub - $pad}]]]
-        foreach {name values} [list "free-running flops" $free "gated flops" $gated "SRAM clock pins" $srams \
-            "tile clock pins" $tiles "tile flops (estimate)" $tile_flops "all flops" $flops] {
+        set groups [list "free-running flops" $free "gated flops" $gated "SRAM clock pins" $srams \
+            "tile clock pins" $tiles "tile flops (estimate)" $tile_flops "all flops" $flops]
+        if {$corner eq "slow"} {
+            lappend groups "input domain, shift" $input "all flops, shift" [concat $flops $input]
+        }
+        foreach {name values} $groups {
             if {![llength $values]} {
                 lappend lines "  $corner: $name: none"
                 continue

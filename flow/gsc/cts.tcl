@@ -342,11 +342,21 @@ foreach pin $tile_clocks {
     puts [format "cts: %s clocked from %s, estimated at %.3f ns against %.3f ns" $tile [$best getName] $estimate $tile_wanted]
 }
 
-# Tap the input domain's test clock mux by arrival
+# Tap the input domain's test clock mux by trial
 # In shift, test_mode selects clk for the ev_clk domain through a clock mux,
-# whose own tree then takes about ev_insertion. Its input is wanted that much
-# ahead of the chip's flops. The tester drives the event inputs 5 ns after
-# the clock edge in shift, so their hold needs no early tap.
+# so the domain's 642 flops join the register tree's in one skew. Run 13 hung
+# the mux by a fixed 1.1 ns allowance for the mux and the domain's tree, where
+# they took 1.45 ns, and the domain's flops reached 2.808 to 3.253 ns in shift
+# against 2.199 to 2.653 ns for the rest (1.053 ns of skew, slow, flat).
+# Each candidate tap is connected and timed here instead, and the one that
+# gives the least skew over both sets of flops is kept. Routing brought the
+# input domain ev_route_lead closer to the rest than the placement estimate
+# put it (run 13: 0.890 ns between the two means before routing, 0.730 ns in
+# sign-off's flat timing), so the domain's flops count that much earlier.
+# A tree net beyond the clock wire limit feeds the mux through a buffer of
+# its own halfway, and a nearer one may too, for a later arrival. The tester
+# drives the event inputs 5 ns after the clock edge in shift, so their hold
+# asks for no early tap.
 set test_mux ""
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_mux2_2" && [string match *u_input_clock* [$inst getName]]} {
@@ -354,13 +364,118 @@ foreach inst [$block getInsts] {
     }
 }
 if {$test_mux eq ""} { error "cts: no clock mux of the input domain" }
-lassign [$test_mux getAvgXY] found x y
-set mux_wanted [expr {$target - $ev_insertion}]
-lassign [pick_tap $nodes $x $y $mux_wanted] best estimate
-$test_mux disconnect
-$test_mux connect [[$best findITerm X] getNet]
-puts [format "cts: %s/A1 tapped off %s, estimated at %.3f ns against %.3f ns" [[$test_mux getInst] getName] \
-    [$best getName] $estimate $mux_wanted]
+proc flops_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[clock_balance::is_flop $load]} {
+            lappend pins $iterm
+        } elseif {[clock_balance::is_buffer $load] || [[$load getMaster] getName] eq "sg13g2_slgcp_1"} {
+            lappend pins {*}[flops_below [[clock_balance::output_pin $load] getNet]]
+        }
+    }
+    return $pins
+}
+set ev_flops [flops_below [[[$test_mux getInst] findITerm X] getNet]]
+set clk_flops [flops_below [$block findNet $trunk_net]]
+
+# Arrival range of a set of flops, and the skew over both sets
+proc arrival_range {pins {lead 0.0}} {
+    set low ""
+    set high ""
+    foreach pin $pins {
+        set arrival [expr {[clock_balance::arrival $pin] - $lead}]
+        if {$low eq "" || $arrival < $low} { set low $arrival }
+        if {$high eq "" || $arrival > $high} { set high $arrival }
+    }
+    return [list $low $high]
+}
+proc shift_skew {} {
+    global ev_flops clk_flops ev_route_lead
+    lassign [arrival_range $clk_flops] clk_low clk_high
+    lassign [arrival_range $ev_flops $ev_route_lead] ev_low ev_high
+    return [list [expr {max($clk_high, $ev_high) - min($clk_low, $ev_low)}] $ev_low $ev_high $clk_low $clk_high]
+}
+
+# Rank the candidates by estimate
+# The domain's flops should straddle the rest's middle, so the mux input is
+# wanted where the middle of their range lands on the middle of the rest's.
+# The SRAM and tile taps above changed the tree's loads, so time it afresh.
+estimate_parasitics -placement
+lassign [shift_skew] skew ev_low ev_high clk_low clk_high
+set mux_now [clock_balance::arrival $test_mux]
+set mux_wanted [expr {$mux_now - (($ev_low + $ev_high) - ($clk_low + $clk_high)) / 2.0}]
+puts [format "cts: input domain %.3f to %.3f ns (less %.3f ns), rest %.3f to %.3f ns, mux input wanted at %.3f ns" \
+    $ev_low $ev_high $ev_route_lead $clk_low $clk_high $mux_wanted]
+lassign [$test_mux getAvgXY] found mux_x mux_y
+set candidates {}
+foreach node [tap_nodes] {
+    set output [$node findITerm X]
+    if {[llength [[$output getNet] getITerms]] - 1 >= $cts_cluster_size} continue
+    lassign [$output getAvgXY] found node_x node_y
+    set distance [expr {double(abs($node_x - $mux_x) + abs($node_y - $mux_y)) / $dbu}]
+    if {$distance > 2 * $clock_wire_limit} continue
+    set estimate [expr {[clock_balance::arrival $output] + $clock_balance::per_um * $distance}]
+    if {$distance <= $clock_wire_limit} {
+        lappend candidates [list $node 0 $estimate [expr {abs($estimate - $mux_wanted)}]]
+    }
+    set estimate [expr {$estimate + $tile_buffer_delay}]
+    lappend candidates [list $node 1 $estimate [expr {abs($estimate - $mux_wanted)}]]
+}
+if {[llength $candidates] == 0} {
+    error "cts: no tree net with room within [expr {2 * $clock_wire_limit}] um of the test clock mux"
+}
+set candidates [lrange [lsort -real -index 3 $candidates] 0 5]
+
+# Connect the mux to a candidate, with its own buffer if it has one
+set mux_master [[ord::get_db] findMaster $tile_buffer]
+proc tap_mux {node buffered} {
+    global test_mux mux_master mux_x mux_y block
+    set source [[$node findITerm X] getNet]
+    $test_mux disconnect
+    if {!$buffered} {
+        $test_mux connect $source
+        return ""
+    }
+    lassign [[$node findITerm X] getAvgXY] found node_x node_y
+    set buffer [odb::dbInst_create $block $mux_master clock_test_mux]
+    set net [odb::dbNet_create $block clock_test_mux_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    $test_mux connect $net
+    $buffer setLocation [expr {($node_x + $mux_x) / 2}] [expr {($node_y + $mux_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+proc untap_mux {buffer} {
+    global test_mux
+    $test_mux disconnect
+    if {$buffer ne ""} {
+        set net [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
+# Time each candidate and keep the one with the least skew
+set best ""
+foreach candidate $candidates {
+    lassign $candidate node buffered estimate
+    set buffer [tap_mux $node $buffered]
+    estimate_parasitics -placement
+    lassign [shift_skew] skew ev_low ev_high clk_low clk_high
+    puts [format "cts: test clock mux from %s%s: estimated %.3f ns at the mux, input domain %.3f to %.3f ns, rest %.3f to %.3f ns, skew %.3f ns" \
+        [$node getName] [expr {$buffered ? " through a buffer" : ""}] $estimate $ev_low $ev_high $clk_low $clk_high $skew]
+    if {$best eq "" || $skew < [lindex $best 2]} { set best [list $node $buffered $skew] }
+    untap_mux $buffer
+}
+lassign $best node buffered skew
+tap_mux $node $buffered
+estimate_parasitics -placement
+puts [format "cts: %s/A1 tapped off %s%s, shift skew %.3f ns by the estimate" [[$test_mux getInst] getName] \
+    [$node getName] [expr {$buffered ? " through clock_test_mux" : ""}] $skew]
 
 # Legalize the tree and report its budget
 detailed_placement -max_displacement $max_displacement

@@ -134,8 +134,9 @@ set congestion_fanout_limit 100
 # The kit's fanout limit of 8 binds the leaves. The trunk from the clock pad
 # to the hub has a buf_16 every 700 um, since the wire's delay is small
 # against the buffer's. tile_insertion is the tile's own tree from its pin
-# to its flops (at slow, and at fast for the budget report), and ev_insertion
-# the input domain's clock mux and tree (run 10, flat timing).
+# to its flops (at slow, and at fast for the budget report), and ev_route_lead
+# how much closer routing brought the input domain's flops to the rest in
+# shift than the placement estimate put them (run 13, slow).
 set trunk_buffer sg13g2_buf_16
 set trunk_spacing 700.0
 set clock_wire_limit 800
@@ -143,7 +144,7 @@ set tile_buffer sg13g2_buf_16
 set tile_buffer_delay 0.12
 set tile_insertion 1.3
 set tile_insertion_fast 0.55
-set ev_insertion 1.1
+set ev_route_lead 0.16
 set cts_buffers {sg13g2_buf_16 sg13g2_buf_8}
 set cts_cluster_size 8
 set cts_cluster_diameter 100
