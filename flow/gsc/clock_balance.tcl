@@ -77,6 +77,33 @@ proc clock_balance::sinks {inst} {
     return $result
 }
 
+# Flop clock pins below a net, through buffers and clock gates
+proc clock_balance::flops_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[clock_balance::is_flop $load]} {
+            lappend pins $iterm
+        } elseif {[clock_balance::is_buffer $load] || [[$load getMaster] getName] eq "sg13g2_slgcp_1"} {
+            lappend pins {*}[clock_balance::flops_below [[clock_balance::output_pin $load] getNet]]
+        }
+    }
+    return $pins
+}
+
+# Earliest and latest arrival of a set of pins, less a lead
+proc clock_balance::arrival_range {pins {lead 0.0}} {
+    set low ""
+    set high ""
+    foreach pin $pins {
+        set arrival [expr {[clock_balance::arrival $pin] - $lead}]
+        if {$low eq "" || $arrival < $low} { set low $arrival }
+        if {$high eq "" || $arrival > $high} { set high $arrival }
+    }
+    return [list $low $high]
+}
+
 # Whether inst lies on the path from node up to the root
 proc clock_balance::is_above {inst node} {
     for {set depth 0} {$depth < 64 && $node ne ""} {incr depth} {

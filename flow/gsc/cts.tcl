@@ -364,37 +364,14 @@ foreach inst [$block getInsts] {
     }
 }
 if {$test_mux eq ""} { error "cts: no clock mux of the input domain" }
-proc flops_below {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set load [$iterm getInst]
-        if {[clock_balance::is_flop $load]} {
-            lappend pins $iterm
-        } elseif {[clock_balance::is_buffer $load] || [[$load getMaster] getName] eq "sg13g2_slgcp_1"} {
-            lappend pins {*}[flops_below [[clock_balance::output_pin $load] getNet]]
-        }
-    }
-    return $pins
-}
-set ev_flops [flops_below [[[$test_mux getInst] findITerm X] getNet]]
-set clk_flops [flops_below [$block findNet $trunk_net]]
+set ev_flops [clock_balance::flops_below [[[$test_mux getInst] findITerm X] getNet]]
+set clk_flops [clock_balance::flops_below [$block findNet $trunk_net]]
 
-# Arrival range of a set of flops, and the skew over both sets
-proc arrival_range {pins {lead 0.0}} {
-    set low ""
-    set high ""
-    foreach pin $pins {
-        set arrival [expr {[clock_balance::arrival $pin] - $lead}]
-        if {$low eq "" || $arrival < $low} { set low $arrival }
-        if {$high eq "" || $arrival > $high} { set high $arrival }
-    }
-    return [list $low $high]
-}
+# Skew over both sets of flops
 proc shift_skew {} {
     global ev_flops clk_flops ev_route_lead
-    lassign [arrival_range $clk_flops] clk_low clk_high
-    lassign [arrival_range $ev_flops $ev_route_lead] ev_low ev_high
+    lassign [clock_balance::arrival_range $clk_flops] clk_low clk_high
+    lassign [clock_balance::arrival_range $ev_flops $ev_route_lead] ev_low ev_high
     return [list [expr {max($clk_high, $ev_high) - min($clk_low, $ev_low)}] $ev_low $ev_high $clk_low $clk_high]
 }
 

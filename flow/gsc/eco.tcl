@@ -32,6 +32,16 @@ proc slack_line {} {
 set before [slack_line]
 puts "eco: before, $before"
 
+# Re-tap the test clock mux in the first round, when the shift skew misses
+# The own clock report allows 0.6 ns at slow; the step acts above 0.55 ns.
+# Trial D3 on run 14's routed chip moved the mux's buffer from the hub's net
+# to clock_trunk_3's: 0.612 ns became 0.468 ns, with the hold repair of the
+# same round.
+set eco_skew_limit 0.55
+source flow/gsc/eco_clock.tcl
+set clock_nets {}
+if {$stage eq "eco1"} { set clock_nets [eco_clock::run] }
+
 # Find the SRAM inputs near their slew limit
 # The SRAMs' inputs allow 0.595 ns at slow. In run 13's routed chip a hold
 # delay cell from the tree stage drove u_cmat's A_DIN[43] and a 196 um wire
@@ -48,7 +58,8 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $slow_sram_pins] SRAM inputs over [format %.3f $sram_slew_limit] ns of slew"
 
 # Pass the routed chip on unchanged when nothing fails
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [llength $slow_sram_pins] == 0} {
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [llength $slow_sram_pins] == 0 &&
+    [llength $clock_nets] == 0} {
     file copy -force $build_dir/$from.spef $build_dir/$to.spef
     hold_record $stage {}
     write_db $build_dir/$to.odb
@@ -150,6 +161,9 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
     }
+}
+foreach net $clock_nets {
+    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     set wire [$net getWire]

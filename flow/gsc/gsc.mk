@@ -55,7 +55,7 @@ gsc_route_ENV = $(gsc_SESSION)
 gsc_route_TOOL = openroad -version
 $(eval $(call stage_key,gsc,route,cts))
 
-gsc_eco_INPUTS = flow/gsc/eco.tcl flow/hold_record.tcl $(gsc_TIMING_INPUTS)
+gsc_eco_INPUTS = flow/gsc/eco.tcl flow/gsc/eco_clock.tcl flow/gsc/clock_balance.tcl flow/hold_record.tcl $(gsc_TIMING_INPUTS)
 gsc_eco_ENV = $(gsc_SESSION)
 gsc_eco_TOOL = openroad -version
 $(eval $(call stage_key,gsc,eco,route))
