@@ -21,16 +21,16 @@ gsc,bench_events_dropped,0
 gsc,bench_latency_cycles,128
 gsc,bench_workload_end_ns,179345
 gsc,bench_workload_start_ns,82415
-gsc,cell_area_um2,494317
+gsc,cell_area_um2,493651
 gsc,core_area_um2,3.05878e+06
 gsc,die_area_um2,5.89033e+06
-gsc,excepted_endpoints,594
+gsc,excepted_endpoints,598
 gsc,exceptions,15
-gsc,hold_slack_ns,0.03462
+gsc,hold_slack_ns,0.028981
 gsc,max_delays_ns,10
 gsc,period_ns,10
-gsc,power_mw,67.4074
-gsc,setup_slack_ns,0.343047
+gsc,power_mw,67.439
+gsc,setup_slack_ns,0.524628
 gsc,synth_cells,16485
-gsc,timed_endpoints,25913
-gsc,wire_length_um,1.7418e+06
+gsc,timed_endpoints,25915
+gsc,wire_length_um,1.741e+06
