@@ -225,13 +225,15 @@ before the load ends.
 Limits of this sheet
 --------------------
 
-The figures are static timing figures of run 13's layout at the pins. They
+The tables are static timing figures of run 15's layout at the pins, and
+the figures in the text above that name run 13 come from release 1.0's
+layout and were not measured again. They
 leave out the board, so you must add the trace delays and the skew between
 ``ev_clk`` and its data, and between each forwarded clock and its outputs, on
 your own board. No part has been measured. The pulse figures of the
 asynchronous inputs leave out clock jitter.
 
-Figures of run 13
+Figures of run 15
 -----------------
 
 .. include:: board_timing_tables.rst

@@ -238,8 +238,10 @@ it.
        mean, only to meet a 1 ns tester hold on the event inputs
      - medium
      - The tester drives inputs 5 to 10 ns after the ``clk`` edge in the
-       40 ns shift cycle, and the mux is hung on the balanced tree by arrival
-     - run 12: sign-off port skew 0.672 ns, clocks pass in both modes; the own report's shift skew misses (the mux found no net near its arrival)
+       40 ns shift cycle, and the mux is hung on the balanced tree by timed
+       trial at the tree stage and re-tapped on the routed chip's extracted
+       parasitics in the first ECO round
+     - run 12: sign-off port skew 0.672 ns, clocks pass in both modes; the own report's shift skew misses (the mux found no net near its arrival). Run 14: the mux tapped by timed trial at placement, 0.612 ns. Run 15: the first ECO round re-taps the mux on the extracted parasitics, 0.472 ns (flat, slow)
    * - DR-24
      - The flow's one-model extraction read run 10's routed chip at
        +0.247 ns where the same wires at sign-off's slow corner read

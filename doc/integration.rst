@@ -10,17 +10,17 @@ own views so that the chip can be timed and checked with it as a macro.
 What is signed off
 ------------------
 
-Release 1.0 is signed off at both levels on run 13: ``signoff run`` judged
-SIGNOFF PASS at the tile (28 checks) and at the chip (29 checks), covering
-function, equivalence with the RTL, timing in the functional and scan shift
-modes at three corners, electrical limits, clocks, power and drop, layout
-rules, LVS and antennas. The project's own measurements cover what sign-off
-does not judge, and all of them pass except one. The flops' clock skew in the
-scan shift mode at the slow corner is 1.053 ns against the 0.6 ns of the GSC
-specification, because the input domain's test clock arrives late in that
-mode. Shift timing itself passes with at least 4.5 ns of setup and 0.18 ns of
-hold at slow, so the miss affects no path, only the stated skew. Nothing has
-been built in silicon.
+Release 1.1 is signed off at both levels on run 15, one ``make signoff``
+from an empty folder: ``signoff run`` judged SIGNOFF PASS at the tile (28
+checks) and at the chip (30 checks), covering function,
+equivalence with the RTL, timing in the functional and scan shift modes at
+three corners, electrical limits, clocks, power and drop, layout rules, LVS
+and antennas, and ``signoff run --release`` passed at both levels on the same
+build. The project's own measurements cover what sign-off does not judge,
+and all of them pass, the flops' clock skew in the scan shift mode at the
+slow corner among them (0.472 ns against the 0.6 ns of the GSC
+specification). Nothing has been built in silicon. The figures of this guide
+that name run 13 come from release 1.0's build and were not measured again.
 
 Views
 -----
@@ -57,7 +57,10 @@ committed, because every file comes from ``make``.
      - the chip with seal ring and fill
    * - SPEF
      - ``build/ecu/6_route.spef``
-     - ``build/gsc/8_eco.spef``, ``8_eco_slow.spef``, ``8_eco_fast.spef``
+     - ``build/gsc/8_eco.spef``, with ``8_eco_slow.spef`` and
+       ``8_eco_fast.spef`` from a second ECO round that repairs (when it
+       passes the chip on, as in run 14, the last copies are
+       ``8_eco_1_slow.spef`` and ``8_eco_1_fast.spef``)
      - the flow's extraction, one model for all corners in the tile and one
        file a corner in the chip
 
@@ -290,7 +293,7 @@ Board timing
      - a level, read at the host's own pace
 
 In run 13 the result and charge outputs meet these budgets at all three
-corners (GSC board timing sheet, Figures of run 13).
+corners (GSC board timing sheet, Figures of run 15).
 
 Configuration load order
 ------------------------

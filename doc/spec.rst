@@ -374,10 +374,23 @@ time:
    * - Tile clock buffer (one ``sg13g2_buf_16`` beside each tile's pin)
      - the median, less the tile's own tree (1.3 ns) and the buffer
    * - Test clock mux of the ``ev_clk`` domain
-     - the median, less that domain's mux and tree (1.1 ns)
+     - by trial: the tap that gives the least skew over both domains' flops
+       in ``shift``
 
 In ``shift`` the ``ev_clk`` domain is clocked through that mux from the
-balanced tree, with the chip's flops. The tester drives every input between
+balanced tree, with the chip's flops. The mux and that domain's own tree
+took 1.45 ns in run 13, and a fixed allowance for them left the domain's
+flops 0.45 ns late, so the flow now connects each of the six candidate taps
+nearest by estimate in turn (a tree or trunk net within 800 um, or one within
+1,600 um through a ``sg13g2_buf_16`` of the mux's own halfway), times the
+skew over both sets of flops in ``shift`` at slow, and keeps the least. The
+input domain's flops count 0.16 ns earlier in that sum, since routing brought
+them that much nearer the rest than the placement estimate had (run 13).
+Both sets fit in 0.6 ns only within a window of about 0.3 ns, which the
+placement estimate cannot hit reliably (run 14: 0.453 ns estimated, 0.612 ns
+routed). So the first ECO round measures the skew on the extracted
+parasitics and, above 0.55 ns, moves the mux's buffer onto the trunk or tree
+net predicted to give the least skew (run 15: 0.472 ns). The tester drives every input between
 5 ns and 10 ns after the ``clk`` edge at the pin, so the event inputs' hold
 needs no early clock. The 40 ns shift cycle leaves 30 ns for the pad and the
 path to the first flop.

@@ -149,10 +149,35 @@ figure. The records beside this table give cause and fix.
      - 0 (sign-off drc), 0 (router)
      - 494,317
 
+   * - 14
+     - ``ecu``, ``gsc``
+     - clean ``make signoff`` with the test clock mux tapped by trial, full
+       sign-off of both with ``--record``; trial D3, the mux re-tapped on
+       its routed chip
+     - +0.525 (sign-off)
+     - 0.000
+     - 0.029 fast (sign-off)
+     - 0
+     - 0 (sign-off drc), 0 (router)
+     - 493,651
+
+   * - 15
+     - ``ecu``, ``gsc``
+     - clean ``make signoff`` of the release commit with the test clock
+       re-tapped in the first ECO round, full sign-off of both, then
+       ``--release`` at both levels
+     - +0.517 (sign-off)
+     - 0.000
+     - 0.021 fast (sign-off)
+     - 0
+     - 0 (sign-off drc), 0 (router)
+     - 493,793
+
 Records: ``r01_first_synthesis.rst``, ``r02_tile_height.rst``,
 ``r03_chip_placement.rst``, ``r04_bench_latency.rst``,
 ``r05_chip_congestion.rst``, ``r06_tile_route.rst``, ``r07_tile_scan.rst``,
 ``r08_chip_scan_and_tree.rst``, ``r09_chip_route.rst``,
 ``r10_chip_closure.rst`` (runs 10 and 11), ``r12_clock_budget.rst`` (runs
-12 and 13 with their trials). Short excerpts of the sign-off
+12 and 13 with their trials), ``r14_release.rst`` (runs 14 and 15 with
+their trials). Short excerpts of the sign-off
 reports are in ``excerpts/``.
