@@ -166,7 +166,7 @@ metal from Metal2 to TopMetal2 with a passivation opening of about 65.7 um),
 centred on its pad cell between the cell and the seal ring. The bond pad
 centres are therefore 105 um from the die edge and 88 um apart, with 18 um
 between neighbouring pads. The GSC pad list gives each pin's pad cell, supply
-domain and bond pad centre from run 13's final database.
+domain and bond pad centre from run 15's final database.
 
 ESD protection is the kit's, inside the pad cells. Each signal pad has
 diodes from the pin to ``IOVDD`` and ``IOVSS``, inputs add a series resistor
@@ -201,7 +201,7 @@ TopMetal2 mesh carries the supply over the core. The tile's supply pins are on
 TopMetal1, and the chip grid joins them from TopMetal2. The static IR drop
 limit of 3% per rail is shared: 1% inside each tile and 2% at the chip level.
 
-The power figure of run 13 is 67.4 mW under the bench's workload at the
+The power figure of run 15 is 67.4 mW (67.45 mW; run 13 read 67.41 mW) under the bench's workload at the
 typical corner, of which 28.2 mW is in the pads. The currents below follow
 from it. Most of the pads' share charges the board's 10 pF loads from
 ``IOVDD``, because the two forwarded clocks alone take 10.9 mW each (10 pF at
@@ -212,7 +212,7 @@ rest on ``VDD``. The pad cells' small share on ``VDD`` is not separated.
    :header-rows: 1
 
    * - Supply
-     - Power (run 13)
+     - Power (run 15)
      - Mean current
      - Per supply pad
    * - ``VDD``, 1.2 V
@@ -232,10 +232,10 @@ currents at the slow and fast corners, have not been computed.
 
    * - Grid figure
      - Limit
-     - Run 13
+     - Run 15
    * - Static IR drop, tile and chip added (own measurement)
      - 3%
-     - 0.48% at worst (``VSS``, 5.7 mV)
+     - 0.48% at worst (``VSS``, 5.75 mV)
    * - Static IR drop at the chip level (sign-off)
      - 2%
      - 0.56%
@@ -243,7 +243,7 @@ currents at the slow and fast corners, have not been computed.
      - the kit's limit per layer
      - 44 of 44 layers and nets within their limits, both levels
 
-The die holds no decoupling cells at either level, and run 13's final
+The die holds no decoupling cells at either level, and run 15's final
 databases of the chip and the tile contain none. The finish stages place plain
 fill only, because the kit's decap cells can break M1.b beside the routed
 wires. The only capacitance on the die is that of the grid, the wells and the
@@ -292,7 +292,7 @@ Board timing
    * - ``fault``
      - a level, read at the host's own pace
 
-In run 13 the result and charge outputs meet these budgets at all three
+In run 15 the result and charge outputs meet these budgets at all three
 corners (GSC board timing sheet, Figures of run 15).
 
 Configuration load order
