@@ -23,6 +23,15 @@ MEASURE_SUPPLY_V ?= 1.2
 MEASURE_UTILIZATION_PCT ?= 53
 MEASURE_PINS ?= 80
 
+# Die sizing at RTL freeze (GSC specification, Floorplan)
+# Run 9's chip cells (483,224 um2), SRAMs (394,109 um2) and six tiles by their
+# cells and bank (125,027 um2 each), the pad ring's own core side and the die
+# that they fixed. Grid rounding is within the tolerance.
+MEASURE_FREEZE_UM2 ?= 1627495
+MEASURE_PAD_RING_CORE_UM ?= 1565
+MEASURE_DIE_UM ?= 2427
+MEASURE_UTILIZATION_TOLERANCE_PCT ?= 0.5
+
 STA_SESSION = sta -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_PYTHON = openroad -python -exit
 
@@ -124,20 +133,30 @@ measure-hold-area-case:
 	        exit 1; fi
 
 # Utilization
+utilization_ENV = UTILIZATION_TILES=ecu UTILIZATION_TARGET_PCT=$(MEASURE_UTILIZATION_PCT) \
+    UTILIZATION_FREEZE_UM2=$(MEASURE_FREEZE_UM2) UTILIZATION_PAD_RING_CORE_UM=$(MEASURE_PAD_RING_CORE_UM) \
+    UTILIZATION_DIE_UM=$(MEASURE_DIE_UM) UTILIZATION_TOLERANCE_PCT=$(MEASURE_UTILIZATION_TOLERANCE_PCT)
+
 measure-utilization:
 	@mkdir -p $(MEASURE)/logs
-	env UTILIZATION_TILES=ecu UTILIZATION_TARGET_PCT=$(MEASURE_UTILIZATION_PCT) \
-	    UTILIZATION_DBS='$(MEASURE_ECU_ODB) $(MEASURE_GSC_ODB)' \
+	env $(utilization_ENV) UTILIZATION_DBS='$(MEASURE_ECU_ODB) $(MEASURE_GSC_ODB)' \
 	    $(OPENROAD) -log $(MEASURE)/logs/utilization.log scripts/utilization.tcl
 
-utilization_BAD = env UTILIZATION_TILES=ecu UTILIZATION_TARGET_PCT=$(MEASURE_UTILIZATION_PCT) \
-    UTILIZATION_DBS=$(MEASURE)/cases/ecu_small_core.odb $(OPENROAD) scripts/utilization.tcl
+# Bad cases: a tile whose cells overfill its core, and a chip whose die and
+# core have grown since RTL freeze
+utilization_BAD = env $(utilization_ENV) UTILIZATION_DBS=$(MEASURE)/cases/ecu_small_core.odb \
+    $(OPENROAD) scripts/utilization.tcl
+utilization_BIG_DIE = env $(utilization_ENV) UTILIZATION_DBS=$(MEASURE)/cases/gsc_big_die.odb \
+    $(OPENROAD) scripts/utilization.tcl
 
 measure-utilization-bad:
 	@mkdir -p $(MEASURE)/cases
 	env CASE_SOURCE_DB=$(MEASURE_ECU_ODB) CASE_DB=$(MEASURE)/cases/ecu_small_core.odb \
 	    $(OPENROAD) tests/cases/measure_utilization_small_core.tcl | grep "^case:"
 	$(call bad_case,utilization_bad,$(utilization_BAD),^MISS utilization/ecu:,a core smaller than its cells)
+	env CASE_SOURCE_DB=$(MEASURE_GSC_ODB) CASE_DB=$(MEASURE)/cases/gsc_big_die.odb \
+	    $(OPENROAD) tests/cases/measure_utilization_big_die.tcl | grep "^case:"
+	$(call bad_case,utilization_big_die,$(utilization_BIG_DIE),^MISS core/gsc:,a die and core grown by 100 um)
 
 # Static drop of each tile copy, both levels added
 ir_ARGS = --copies $(foreach copy,$(MEASURE_ECU_COPIES),'$(copy)') --supply $(MEASURE_SUPPLY_V) \

@@ -94,8 +94,10 @@ run_test scan_flush_bad_case make scan-flush-bad
 run_test signoff_ecu_timing_ir signoff run signoff/ecu.toml --only timing,ir,power,grid \
     -j "$threads" --out build/signoff/ecu
 for check in flat-timing clock hold-area utilization ir current pinout; do
-    run_test "measure_${check//-/_}_bad_case" make "measure-$check-bad" THREADS="$threads"
+    run_test "measure_${check//-/_}_bad_case" make "measure-$check-bad" THREADS="$threads" \
+        MEASURE_GSC_ODB=build/gsc/5_place.odb
 done
+run_test utilization_gsc make measure-utilization THREADS="$threads" MEASURE_GSC_ODB=build/gsc/5_place.odb
 run_test measure_pad_list_bad_case make measure-pad-list-bad THREADS="$threads"
 run_test pinout_gsc make measure-pinout MEASURE_GSC_ODB=build/gsc/5_place.odb
 

@@ -62,14 +62,54 @@ proc measure_level {path tiles} {
             [expr {$counted ? [format "%5.1f%%" [expr {100.0 * $area($kind) / $core_area}]] : "(not counted)"}]]
     }
 
-    # Report the figure, which only an impossible value fails
+    # Report the figure, which fails only when the cells overfill the core
     set percent [expr {100.0 * $used / $core_area}]
     set text [format "%.1f%% of a %.1f x %.1f um core (%.0f um2)" $percent \
         [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $core_area]
-    if {$count(tiles)} { append text ", tiles by outline, against a target of $::target%" }
-    result [expr {$percent > 0 && $percent <= 100 ? "PASS" : "MISS"}] utilization/$level $text
+    if {$count(tiles)} { append text ", tiles by outline" }
+    if {$percent > 100} {
+        result MISS utilization/$level "$text, more than the core holds"
+    } else {
+        puts "utilization: $level $text (a figure, without a verdict)"
+    }
+
+    # Judge the die of the level that holds the tiles by the sizing rule
+    if {$count(tiles)} { judge_die $level $block $core_area }
     dict set ::levels $level [dict create core $core_area used $used tiles $count(tiles) outline $area(tiles)]
     odb::dbDatabase_destroy $db
+}
+
+# Judge the die against the rule that fixed it at RTL freeze
+# The core is the larger of the square that holds the freeze figure at the
+# target utilization and the pad ring's own core, on the site and row grid,
+# and the die has not changed since. Grid rounding moves the freeze figure's
+# utilization by less than the tolerance.
+proc judge_die {level block core_area} {
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set width [expr {double([$die dx]) / $dbu}]
+    set height [expr {double([$die dy]) / $dbu}]
+    set fixed [setting UTILIZATION_DIE_UM]
+    set text [format "%.1f x %.1f um against the %.1f um square fixed at RTL freeze" $width $height $fixed]
+    result [expr {abs($width - $fixed) < 0.01 && abs($height - $fixed) < 0.01 ? "PASS" : "MISS"}] die/$level $text
+
+    set freeze [setting UTILIZATION_FREEZE_UM2]
+    set target [setting UTILIZATION_TARGET_PCT]
+    set tolerance [setting UTILIZATION_TOLERANCE_PCT]
+    set pad_side [setting UTILIZATION_PAD_RING_CORE_UM]
+    set rule_side [expr {sqrt($freeze / ($target / 100.0))}]
+    set percent [expr {100.0 * $freeze / $core_area}]
+    if {$rule_side >= $pad_side} {
+        set text [format "the freeze figure of %.0f um2 fills %.2f%% of the core, against %s%% within %s points\
+            (%s%% binds: %.1f um a side, the pad ring %.1f um)" $freeze $percent $target $tolerance $target $rule_side $pad_side]
+        set status [expr {abs($percent - $target) <= $tolerance ? "PASS" : "MISS"}]
+    } else {
+        set side [expr {sqrt($core_area)}]
+        set text [format "a core of %.1f um a side against the pad ring's %.1f um, which binds (%s%% gives %.1f um)" \
+            $side $pad_side $target $rule_side]
+        set status [expr {abs($side - $pad_side) <= $pad_side * $tolerance / 100.0 ? "PASS" : "MISS"}]
+    }
+    result $status core/$level $text
 }
 
 # Count each tile by its own cells and macros too, where its level was measured
@@ -90,7 +130,6 @@ proc count_tiles_by_contents {tiles} {
 
 if {[catch {
     set tiles [setting UTILIZATION_TILES]
-    set target [setting UTILIZATION_TARGET_PCT]
     set levels {}
     foreach path [setting UTILIZATION_DBS] {
         measure_level $path $tiles
@@ -101,4 +140,8 @@ if {[catch {
     exit 1
 }
 puts "utilization: [dict get $counts PASS] passed, [dict get $counts MISS] missed"
+if {[dict get $counts PASS] + [dict get $counts MISS] == 0} {
+    puts "ERROR utilization: no level held the tiles, so no die was judged"
+    exit 1
+}
 exit [expr {[dict get $counts MISS] > 0}]
