@@ -34,3 +34,13 @@ proc remove_rebuffer_chains {min_length} {
     puts "repair: removed [llength $names] buffers in rebuffer chains of $min_length or more"
     return [llength $names]
 }
+
+# Tell whether a net only carries a tie cell's constant
+proc tied_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+            return 1
+        }
+    }
+    return 0
+}

@@ -52,6 +52,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} continue
     foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
         if {[string match *CLK [get_full_name $pin]] || [get_property $pin slew_max] <= $sram_slew_limit} continue
+        if {[tied_net [[sta::sta_to_db_pin $pin] getNet]]} continue
         lappend slow_sram_pins $pin
     }
 }

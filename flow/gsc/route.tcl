@@ -74,7 +74,10 @@ puts "route: $narrowed SRAM halos narrowed to $sram_pin_keepout um"
 # Routed, the far loads of 12 u_cmat read pins came to 79 fF against the
 # pins' 64 fF, and two SRAM inputs driven from afar to 0.635 ns of slew
 # against 0.595 ns (run 10). A buffer beside each such pin isolates its wire.
+# Tied inputs (mask and BIST pins) are left alone: run 15 had 86 buffers
+# on tie cells' nets, which carry no edge.
 set pin_buffers 0
+set tied_pins 0
 foreach master $sram_masters {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master} continue
@@ -84,6 +87,10 @@ foreach master $sram_masters {
             set net [get_nets -quiet -of_objects $pin]
             if {$net eq "" || [string match *CLK [get_full_name $pin]]} continue
             set iterm [sta::sta_to_db_pin $pin]
+            if {[tied_net [$iterm getNet]]} {
+                incr tied_pins
+                continue
+            }
             lassign [$iterm getAvgXY] found x y
             set place_y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
             set others [get_pins -quiet -of_objects $net -filter "direction == [expr {[get_property $pin direction] eq "output" ? "input" : "output"}]"]
@@ -101,7 +108,7 @@ foreach master $sram_masters {
         }
     }
 }
-puts "route: $pin_buffers SRAM pins buffered at the macro edge"
+puts "route: $pin_buffers SRAM pins buffered at the macro edge, $tied_pins tied pins left unbuffered"
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 
