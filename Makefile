@@ -69,18 +69,18 @@ ecu_cts_TOOL = openroad -version
 $(eval $(call stage_key,ecu,cts,place))
 
 ecu_VIEW_LIBS = $(foreach corner,$(ecu_VIEW_CORNERS),$(call cell_lib,$(corner)) $(call sram_libs,$(corner),$(ecu_MACROS)))
-ecu_views_INPUTS = flow/ecu/views.tcl $(ecu_SESSION_INPUTS) $(ecu_VIEW_LIBS)
+ecu_views_INPUTS = flow/ecu/views.tcl flow/ecu/antenna.py flow/parasitics.tcl $(ecu_SESSION_INPUTS) $(ecu_VIEW_LIBS)
 ecu_views_ENV = $(ecu_SESSION)
 ecu_views_TOOL = openroad -version
 $(eval $(call stage_key,ecu,views,finish))
 
-ecu_route_INPUTS = flow/ecu/route.tcl flow/hold_record.tcl $(ecu_SESSION_INPUTS) $(ecu_FAST_LIBS) $(RCX_RULES)
+ecu_route_INPUTS = flow/ecu/route.tcl flow/parasitics.tcl flow/hold_record.tcl $(ecu_SESSION_INPUTS) $(ecu_FAST_LIBS) $(RCX_RULES)
 ecu_route_ENV = $(ecu_SESSION) FAST_LIBS='$(ecu_FAST_LIBS)' HOLD_MARGIN=$(ecu_HOLD_MARGIN) SETUP_MARGIN=$(ecu_SETUP_MARGIN) \
     LAYER_ADJUSTMENTS='$(ecu_LAYER_ADJUSTMENTS)' DIODE_CELL=$(ecu_DIODE_CELL) RCX_RULES=$(RCX_RULES)
 ecu_route_TOOL = openroad -version
 $(eval $(call stage_key,ecu,route,cts))
 
-ecu_finish_INPUTS = flow/ecu/finish.tcl flow/ecu/stream.py $(ecu_SESSION_INPUTS) $(ecu_FAST_LIBS) $(ecu_LEFS) $(ecu_GDS) \
+ecu_finish_INPUTS = flow/ecu/finish.tcl flow/parasitics.tcl flow/ecu/stream.py $(ecu_SESSION_INPUTS) $(ecu_FAST_LIBS) $(ecu_LEFS) $(ecu_GDS) \
     $(KLAYOUT_TECH) $(KLAYOUT_MAP)
 ecu_finish_ENV = $(ecu_SESSION) FAST_LIBS='$(ecu_FAST_LIBS)' FILL_CELLS='$(ecu_FILL_CELLS)' LEFS='$(ecu_LEFS)' \
     GDS_FILES='$(ecu_GDS)' \
@@ -123,7 +123,7 @@ $(ECU)/views/ecu.lef: $(ECU)/keys/views.key $(ECU)/6_final.odb
 
 define ecu_view
 $(ECU)/views/ecu_$($(1)_CELLS).lib: $(ECU)/keys/views.key $(ECU)/6_final.odb
-	env $(ecu_views_ENV) THREADS=$(THREADS) VIEW=liberty CORNER=$($(1)_CELLS) \
+	env $(ecu_views_ENV) THREADS=$(THREADS) VIEW=liberty CORNER=$($(1)_CELLS) VIEW_CORNER=$(1) \
 	    CORNER_LIBS='$(call cell_lib,$(1)) $(call sram_libs,$(1),$(ecu_MACROS))' \
 	    $(OPENROAD) -log $(ECU)/logs/6_views_$(1).log flow/ecu/views.tcl
 endef
@@ -144,7 +144,7 @@ clean-ecu:
 
 # Flow checks in CI
 ecu_CHECK_ENV = $(ecu_SESSION) CHECK_DB=$(ECU)/4_place.odb
-.PHONY: ci-flow ci-flow-bad early-ecu
+.PHONY: ci-flow ci-flow-bad ci-views-bad early-ecu
 
 ci-flow: $(ECU)/4_place.odb
 	env $(ecu_CHECK_ENV) THREADS=$(THREADS) $(OPENROAD) -log $(ECU)/logs/ci_flow_func.log scripts/flow_checks.tcl
@@ -170,6 +170,20 @@ ci-flow-bad: $(ECU)/4_place.odb
 	    grep "FLOW CHECK FAIL" $$log; \
 	    echo "ci-flow-bad: $$file fails in $$kind, as it must"; \
 	done
+
+# Run the antenna generator on a tile whose input reaches no gate, which it
+# must refuse
+ci-views-bad: $(ECU)/6_final.odb
+	@mkdir -p $(ECU)/logs $(ECU)/cases
+	env CHECK_DB=$(ECU)/6_final.odb CASE_DB=$(ECU)/cases/pin_no_gate.odb $(OPENROAD) tests/cases/ecu_pin_no_gate.tcl \
+	    | grep "^case:"
+	@if openroad -python -no_init -exit -threads $(THREADS) flow/ecu/antenna.py $(ECU)/cases/pin_no_gate.odb /dev/null \
+	    $(ECU)/cases/pin_no_gate.lef > $(ECU)/logs/ci_views_bad.log 2>&1; then \
+	    echo "ci-views-bad: the generator wrote areas for a pin without a gate"; exit 1; fi
+	@grep -q 'ERROR input cfg_addr\[0\] reaches no gate' $(ECU)/logs/ci_views_bad.log || \
+	    { echo "ci-views-bad: the generator failed, but not on the pin without a gate"; exit 1; }
+	@grep ERROR $(ECU)/logs/ci_views_bad.log
+	@echo "ci-views-bad: the generator refused a pin without a gate, as it must"
 
 early-ecu: $(ECU)/4_place.odb
 	signoff run signoff/ecu.toml --early $(ECU)/4_place.odb

@@ -78,6 +78,7 @@ run_test flow_ecu_bad_cases make ci-flow-bad THREADS="$threads"
 run_test early_ecu signoff run signoff/ecu.toml --early build/ecu/4_place.odb \
     --out build/signoff/ci_ecu_early
 run_test views_ecu make views-ecu THREADS="$threads"
+run_test views_ecu_bad_case make ci-views-bad THREADS="$threads"
 run_test synth_gsc make synth-gsc THREADS="$threads"
 run_test early_gsc_signoff signoff run signoff/gsc.toml --early build/gsc/synth.v \
     --out build/signoff/ci_gsc_early

@@ -6,9 +6,10 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Read the routed tile's parasitics into each corner
+# Read the routed tile's parasitics, scaled to each corner
+source flow/parasitics.tcl
 foreach scene [sta::scenes] {
-    read_spef -corner $scene $build/6_route.spef
+    read_spef -corner $scene [corner_spef $build/6_route.spef $scene]
 }
 
 # Fill the rows

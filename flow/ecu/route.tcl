@@ -15,9 +15,9 @@ hold_record route {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)}
 detailed_placement
 
 # Put a diode beside every input pin
-# The chip's abstract of the tile has no antenna values, so the chip's router
-# can hang long wires on these pins. A diode here protects the gates behind
-# each pin whatever the chip draws.
+# The chip's router can hang long wires on these pins. The abstract gives each
+# pin its gates and this diode, and without the diode nine of run 15's chip
+# nets broke the Metal4 cumulative ratio of 200 (up to 1,168 on a scan_in).
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
 set diodes 0
@@ -79,12 +79,13 @@ check_antennas -report_file $build/reports/route_antennas.rpt
 set markers [drt::detailed_route_num_drvs]
 write_db $build/6_route.odb
 
-# Time on extracted parasitics, read into each corner
+# Time on extracted parasitics, scaled to each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/6_route.spef
+source flow/parasitics.tcl
 foreach scene [sta::scenes] {
-    read_spef -corner $scene $build/6_route.spef
+    read_spef -corner $scene [corner_spef $build/6_route.spef $scene]
 }
 
 # Report timing, markers and wire

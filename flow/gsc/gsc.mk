@@ -43,7 +43,7 @@ gsc_place_TOOL = openroad -version
 $(eval $(call stage_key,gsc,place,pdn))
 
 # The later stages time both modes at both corners (flow/gsc/timing.tcl)
-gsc_TIMING_INPUTS = flow/gsc/timing.tcl flow/repair.tcl $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc constraints/gsc_shift.sdc
+gsc_TIMING_INPUTS = flow/gsc/timing.tcl flow/parasitics.tcl flow/repair.tcl $(gsc_SESSION_INPUTS) constraints/gsc_func.sdc constraints/gsc_shift.sdc
 
 gsc_cts_INPUTS = flow/gsc/cts.tcl flow/hold_record.tcl flow/gsc/clock_balance.tcl flow/gsc/clock_budget.tcl $(gsc_TIMING_INPUTS)
 gsc_cts_ENV = $(gsc_SESSION)

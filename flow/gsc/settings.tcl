@@ -160,7 +160,6 @@ set sram_pin_reach 100
 set sram_pin_keepout 4.0
 set route_setup_margin 0.1
 set rcx_rules $platform/rcx_patterns.rules
-set wire_cap_scale {slow 1.12 fast 0.88}
 
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -6,6 +6,7 @@
 # into each chain's first flop, the reset bypass), which a session of the
 # functional mode alone leaves untouched.
 
+source flow/parasitics.tcl
 set timing_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set timing_modes [list func $func_sdc shift $shift_sdc]
 set timing_scenes {}
@@ -96,24 +97,10 @@ proc report_scenes {file} {
 }
 
 # Read extracted parasitics into every scene, scaled to its corner
-# The kit's extraction rules give nominal wires. Sign-off reads the slow
-# corner's wire capacitance at wire_cap_scale times nominal and the fast
-# corner's likewise, by the SPEF's C_UNIT, so the flow writes a copy of its
-# SPEF for each corner with that unit. Without it, the flow read a run-10
-# path at +0.377 ns that sign-off failed by 0.256 ns.
 proc read_routed_parasitics {spef} {
-    global timing_modes wire_cap_scale
-    set file [open $spef]
-    set text [read $file]
-    close $file
-    foreach {corner scale} $wire_cap_scale {
-        if {![regsub -line {^\*C_UNIT\s+(\S+)\s+PF$} $text "*C_UNIT $scale PF" scaled]} {
-            error "no C_UNIT line in PF in $spef"
-        }
-        set copy [file rootname $spef]_$corner.spef
-        set file [open $copy w]
-        puts -nonewline $file $scaled
-        close $file
+    global timing_modes
+    foreach corner {slow fast} {
+        set copy [corner_spef $spef $corner]
         foreach {mode sdc} $timing_modes {
             read_spef -corner ${mode}_$corner $copy
         }
