@@ -17,8 +17,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 estimate_parasitics -placement
 
 # Put a diode beside every gate that a tile drives
-# The tile's abstract has no antenna values, so a long chip wire from a tile output can charge the gates it
-# reaches while check_antennas passes. The tile protects its own inputs.
+# A chip wire from a tile output joins the driver's diffusion only at the tile's Metal3 pin, so the wire below
+# it charges the gates that it reaches while the checker counts the driver's diffusion for the whole net. The
+# tile protects its own inputs with a diode beside each pin.
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set diodes 0
 foreach tile [$block getInsts] {
