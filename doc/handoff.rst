@@ -8,7 +8,8 @@ which timing was closed and the constraints of both modes. A manifest lists
 every view with its size and checksum. ``make handoff`` writes the folder
 from what ``make signoff`` left, and then reads each view back into a tool.
 It never builds a stage of the flow. The figures in this guide come from the
-hand-off of run 13 (see `Figures of run 13`_).
+hand-off of |handoff run| (see `Figures of the hand-off`_), unless they name
+another run.
 
 The views
 ---------
@@ -67,9 +68,9 @@ Netlists
 
 The netlists leave out the cells that have no signal pin, which are the
 fill, the pad spacers and corners, and the supply pads. Sign-off's own
-export does the same, so the names in the netlists match its parasitics. For
-run 13 the chip netlist is byte for byte the same as sign-off's export. The
-bond pads stay in, with no timing and no Liberty.
+export does the same, so the names in the netlists match its parasitics.
+|netlists against sign-off| The bond pads stay in, with no timing and no
+Liberty.
 
 The four supply bond pads connect to ``VDD``, ``VSS``, ``IOVDD`` and
 ``IOVSS``. A netlist without supplies does not declare these nets, so Verilog
@@ -80,8 +81,9 @@ Parasitics
 ~~~~~~~~~~
 
 Sign-off extracts each level once with OpenRCX and writes one file for each
-corner. The files differ only in ``*C_UNIT``, which is 1.12 pF at slow, 1 pF
-at typ and 0.88 pF at fast. You read the file of the chip at the top and the
+corner. The files differ only in ``*C_UNIT``, which in |handoff run| is
+|spef unit slow| at slow, |spef unit typ| at typ and |spef unit fast| at
+fast. You read the file of the chip at the top and the
 file of the tile under each of the six copies
 (``read_spef -path u_core.g_unit[N].u_ecu``), as ``scripts/flat_session.tcl``
 does.
@@ -114,6 +116,7 @@ Building the folder
    make handoff-check           # reads build/handoff back as it stands
    make handoff-check-bad       # the read-back must fail on an empty view
    make handoff-compare         # the chip's timing model against the flat chip
+   make handoff-tables RUN='run 16' COMMIT=1a2b3c4   # the tables of this guide
 
 To hand off another build, give ``BUILD_ROOT=DIR``. Each input is also a make
 variable with a default under ``$(BUILD_ROOT)``, and you can set it on its
@@ -147,6 +150,11 @@ own.
 Every input is checked before any view is written. A missing or empty input
 stops the hand-off with its name (``handoff: ... is missing``). A view that
 comes out empty stops it when the manifest is written.
+
+Each timed step writes its time to ``build/handoff_work/times``, with the
+thread count and the load of the machine. The read-back lines of the last
+``make handoff`` or ``make handoff-check`` are kept in
+``build/handoff_work/logs/readback.log``.
 
 The views do not depend on the stage keys or stage files of the flow. Each
 view has a key of its own, which is a hash of its input files and settings
@@ -297,15 +305,16 @@ them the model turns the arcs of each port into arcs from the port to itself
 with negative delays. Without them, the two ports get ``rising_edge`` and
 ``falling_edge`` arcs from ``clk``, the clock that they forward. The model
 sets every port delay aside in any case. In run 13 at slow, every other pin
-of the model came out the same either way.
+of the model came out the same either way. This has not been compared again
+since.
 
 For an arc from a clock edge to an output, ``write_timing_model`` writes both
 output transitions. For a transition that no path makes, it fills in a value
 that it never set, and that value changes from run to run. The forwarded
 clocks leave the core inverted, so the rising edge of ``clk`` makes only a
 falling ``res_clk``. After writing, the session therefore takes out the
-tables of each transition that it finds no path for. In run 13 these were 8
-tables, all on ``res_clk`` and ``chg_clk``, and the log lists them. The model
+tables of each transition that it finds no path for. In |handoff run| these
+were |dropped tables|, and the log of each corner lists them. The model
 also writes the arcs of a pin in an order that changes from run to run, so
 the session sorts the timing groups of each pin. The same timing then gives
 the same file and the same checksum.
@@ -322,196 +331,63 @@ the model:
 - It has no path exceptions. Where the SDC bounds a port with
   ``set_max_delay -ignore_clock_latency`` (``rst_n``, ``drop_sync``,
   ``stream_rdy``, ``fault``, and the crossing from ``ev_clk`` to ``clk``),
-  the model still counts the insertion delay. In run 13 at slow it is then
-  optimistic by up to 2.2 ns on those inputs and pessimistic by 2.2 ns on
-  ``fault``. Use the flat views (netlists, SPEF and SDC) for those ports.
+  the model still counts the insertion delay. It is then optimistic on those
+  inputs and pessimistic on ``fault``, by the amounts in the max delay rows
+  of the model's tables in `Figures of the hand-off`_. Use the flat views
+  (netlists, SPEF and SDC) for those ports.
 
 ``make handoff-compare`` times the func SDC of the hand-off once on the flat
 chip and once on a wrapper that holds the model, and prints the worst slack
-of each port both ways. The corner is slow unless you set
-``HANDOFF_COMPARE_CORNER`` to typ or fast.
+of each port both ways. It does so again with the ``set_timing_derate`` lines
+of the SDC left out on both sides, because the model has no derate. The
+corners are slow and fast unless you set ``HANDOFF_COMPARE_CORNERS``. The
+results are in ``build/handoff_work/compare/CORNER_derated.txt`` and
+``CORNER_no_derates.txt``.
 
-Figures of run 13
------------------
+Figures of the hand-off
+-----------------------
 
-These figures come from ``make handoff THREADS=4`` on the build folder of
-run 13, whose chip was finished by commit ``29803e9``. The views were made by
-the scripts and constraints of the same commit, ``29803e9``, in a checkout
-whose uncommitted changes were in documents and run records only, so the
-manifest reads ``29803e9...-dirty``. The chip's sign-off ran on the same
-machine at the same time, and each step was timed once, so the times are
-those of a loaded machine.
+The tables below are written by ``make handoff-tables`` from the records
+that a hand-off build leaves in ``build/handoff`` and ``build/handoff_work``,
+and from the sign-off reports of the same build. Before you run it, run these
+on the build, in this order and with the same ``THREADS``:
 
-.. list-table::
-   :header-rows: 1
+#. ``make handoff`` on an empty ``build/handoff`` and ``build/handoff_work``
+#. ``make handoff`` again, with nothing changed
+#. ``make handoff-check-bad``
+#. ``make handoff-compare``
 
-   * - Step (run 13, 4 threads)
-     - Time
-   * - ``make handoff``, from an empty folder
-     - 1 min 33 s
-   * - Views, within that run
-     - About 55 s
-   * - Chip Liberty, each corner
-     - 13 to 15 s
-   * - Chip LEF
-     - 6 s
-   * - Read-back, within that run
-     - 37 s
-   * - ``make handoff`` again with nothing changed (hashing the inputs, the
-       manifest and the read-back)
-     - 45 s
-   * - ``make handoff-check-bad``
-     - 48 s
-   * - ``make handoff-compare`` (slow)
-     - 24 s
+Give the run as the documents name it and the commit that finished the chip
+(``RUN='run 16' COMMIT=1a2b3c4``). The script stops without writing the
+tables when a record, a log or a line that it reads is missing or does not
+parse, and it names each one (``MISS handoff/...``). ``make
+handoff-tables-bad`` shows this on a copy of the records without the log of
+the fast chip Liberty.
 
-.. list-table::
-   :header-rows: 1
+.. include:: handoff_tables.rst
 
-   * - Views (run 13)
-     - Size
-   * - All 22 views
-     - 209.3 MB
-   * - ``gsc.gds``
-     - 105.0 MB
-   * - ``gsc_CORNER.spef``, each
-     - 27.6 MB
-   * - ``ecu_CORNER.spef``, each
-     - 3.8 MB
-   * - ``gsc.v``
-     - 3.9 MB, of which the module of the tile is 0.4 MB
-   * - ``gsc_CORNER.lib``, each
-     - About 45 kB
-   * - ``ecu_CORNER.lib``, each
-     - 54 kB
+In run 15 the read-back gives the slacks of sign-off at slow in every case
+but one. The chip's func setup slack is lower in the read-back than in
+sign-off, and it equals the func setup slack of the tile's own sign-off. The
+read-back times the paths inside each tile from the tile's parasitics, so its
+worst setup path most likely lies inside a tile. The session that writes the
+slow model times each tile by its Liberty and reports 0.517 ns, as sign-off
+does, though with the model's constraints. The path itself has not been
+reported.
 
-All 23 lines of the read-back passed in run 13. Some of them are shown here.
+Where the ports are timed against a clock, the model of run 15 is within
+0.33 ns of the flat chip at slow, except for the setup of ``ev_d[0]`` and
+``ev_d[3]``, where it is optimistic by 1.17 and 1.20 ns (per-bit slacks in
+``build/handoff_work/compare``). In run 13 the same two bits stood out, and
+their worst paths were scan data into ``clk`` flops under the
+``-ignore_clock_latency`` bound. These paths have not been traced again in
+run 15. At fast the differences are smaller, and the same two bits are the
+largest, at 0.34 and 0.36 ns.
 
-.. code-block:: text
-
-   PASS gsc.gds: KLayout read: top cell gsc, 2427.000 x 2427.000 um, 285 cells, seal ring of 24 shapes
-        around every cell, 406783 fill shapes on 9 layers, 6 copies of ecu
-   PASS gsc.lef: OpenROAD read_lef: macro gsc 2427.000 x 2427.000 um, 56 signal pins as in gsc.v,
-        supplies IOVDD, IOVSS, VDD, VSS
-   PASS gsc.v: Yosys read_verilog, cells as black boxes, hierarchy -check -top gsc: 23041 cells in gsc,
-        among them 6 copies of ecu, whose module holds 3886 cells
-   PASS gsc_slow_1p08V_125C.lib: OpenSTA read_liberty: cell gsc, 56 pins as in gsc.v, 81 timing groups;
-        gsc_func.sdc on a wrapper: setup WNS 1.188 ns, hold WNS 0.242 ns
-   PASS gsc_slow_1p08V_125C.spef: OpenSTA read_spef on gsc.v at slow_1p08V_125C: 22744 nets, with
-        ecu_slow_1p08V_125C.spef under its 6 copies of ecu, every loaded driver annotated
-   PASS gsc_func.sdc: OpenSTA read_sdc on gsc.v with its parasitics at slow_1p08V_125C: no warnings,
-        clocks clk, ev_clk, res_clk, chg_clk; setup WNS 0.343 ns, hold WNS 0.128 ns
-   handoff-check: build/handoff: 23 passed, 0 failed
-
-The read-back of the SDC files on the hand-off views gives the slacks of
-run 13's sign-off at slow, with one exception.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Constraints (run 13, slow)
-     - Setup WNS (ns)
-     - Hold WNS (ns)
-   * - ``gsc_func.sdc``
-     - 0.343
-     - 0.128
-   * - ``gsc_shift.sdc``
-     - 4.562
-     - 0.178, against 0.180 in sign-off
-   * - ``ecu_func.sdc``
-     - 0.386
-     - 0.178
-   * - ``ecu_shift.sdc``
-     - 0.431
-     - 0.178
-
-The worst shift hold path of the read-back lies inside a tile and ends at a
-data input of a vertex-bank SRAM, with the 0.178 ns of the tile's own
-sign-off. Sign-off's hold figure for the chip names a path outside the tiles.
-The 0.002 ns between the two has not been traced further.
-
-The next table compares the model with the flat chip at slow in run 13
-(``make handoff-compare``). The slacks are worst slacks in ns, and a
-positive difference means that the model is optimistic.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Check
-     - Flat
-     - Model
-     - Model - flat
-   * - ``ev_d``, ``ev_valid``, ``ev_frame`` (against ``ev_clk``)
-     - setup
-     - 3.229
-     - 3.895
-     - +0.25 to +0.32, except +1.17 and +1.19 on ``ev_d[0]`` and ``ev_d[3]``
-   * -
-     - hold
-     - 0.128
-     - 0.242
-     - +0.11
-   * - ``res_d``, ``res_valid`` (against ``res_clk``)
-     - setup
-     - 1.395
-     - 1.188
-     - -0.16 to -0.26
-   * -
-     - hold
-     - 1.647
-     - 1.567
-     - -0.01 to -0.11
-   * - ``chg_code``, ``chg_dir``, ``chg_strobe`` (against ``chg_clk``)
-     - setup
-     - 1.913
-     - 1.636
-     - -0.26 to -0.28
-   * -
-     - hold
-     - 1.409
-     - 1.301
-     - -0.11 to -0.12
-   * - ``rst_n``, ``drop_sync``, ``stream_rdy`` (max delay)
-     - setup
-     - 8.171
-     - 9.769
-     - +1.10 to +2.23
-   * - ``fault`` (max delay)
-     - setup
-     - 4.562
-     - 2.393
-     - -2.17
-
-The worst paths of ``ev_d[0]`` and ``ev_d[3]`` are scan data into ``clk``
-flops under the ``-ignore_clock_latency`` bound, which gives them the larger
-difference.
-
-At typ and fast the differences are smaller. At fast the model differs from
-the flat chip by -0.10 to -0.14 ns on ``res_d`` setup, by +0.13 ns and more
-on ``ev_d`` setup, and by -0.97 ns on ``fault``.
-
-Where the ports are timed against a clock, the model is within a third of a
-nanosecond of the flat chip, and the derates make most of the setup gap. The
-input checks of the model carry no derate, so the model is optimistic there.
-On the outputs, the wrapper derates each whole arc including the clock
-insertion, with no credit for the clock path that launch and capture share
-inside the chip, so the model is pessimistic there. The next table gives the
-differences with the derate lines taken out of the SDC on both sides.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check (run 13, slow, no derates)
-     - Model - flat (ns)
-   * - Output setup
-     - -0.05
-   * - Output hold
-     - +0.10 to +0.11
-   * - Input setup
-     - +0.16, except +1.13 and +1.16 on ``ev_d[0]`` and ``ev_d[3]``
-   * - Input hold
-     - +0.05 to +0.06
-
-Without the derates the model is optimistic by about 0.1 ns on output hold.
-The max-delay ports stay 1.1 to 2.2 ns off without the derates.
+The derates make most of the setup gap on the outputs. The input checks of the
+model carry no derate, so the model is optimistic there. On the outputs, the
+wrapper derates each whole arc including the clock insertion, with no credit
+for the clock path that launch and capture share inside the chip, so the
+model is pessimistic there. Without the derates, the model of run 15 is
+optimistic by about 0.1 ns on output hold at slow, and the max delay ports
+stay 1.1 to 2.3 ns off.

@@ -16,6 +16,15 @@ HANDOFF_CORNERS ?= $(CORNERS)
 HANDOFF_MODES ?= func shift
 HANDOFF_BLACK_BOXES ?= bondpad_70x70
 
+# Step times
+# A timed step leaves its lines in $(HANDOFF_WORK)/times for the guide's
+# tables. The clock of a make run starts when make reads this file, and the
+# load is the one-minute average at the end of the step.
+HANDOFF_TIMES = $(HANDOFF_WORK)/times
+handoff_STARTED := $(shell date +%s)
+handoff_comma := ,
+handoff_time = echo "handoff-time: $(1) $$(( $$(date +%s) - $(2) )) s, $(THREADS) threads, load $$(cut -d' ' -f1 /proc/loadavg)$(3)"
+
 # Liberty of one corner
 handoff_slow_PADS := slow_1p08V_3p0V_125C
 handoff_typ_PADS := typ_1p2V_3p3V_25C
@@ -149,6 +158,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(corner))))
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_VIEWS) FORCE
 	@python3 scripts/handoff_manifest.py write --dir $(HANDOFF) --build-root $(BUILD_ROOT) \
 	    $(foreach entry,$(handoff_ENTRIES),--entry $(call quote,$(entry)))
+	@mkdir -p $(HANDOFF_TIMES)
+	@$(call handoff_time,views,$(handoff_STARTED)) | tee $(HANDOFF_TIMES)/views.time
 
 # Read-back
 HANDOFF_CHECK_DIR ?= $(HANDOFF)
@@ -163,40 +174,66 @@ handoff_CHECK_ENV = HANDOFF_FILES='$(HANDOFF_FILES)' HANDOFF_CHECK_JOBS=$(HANDOF
 handoff_check = env $(handoff_CHECK_ENV) HANDOFF_CHECK_LOGS=$(2) scripts/handoff_check.sh $(1)
 
 # Model against flat chip
-HANDOFF_COMPARE_CORNER ?= slow
-handoff_compare_name = $($(HANDOFF_COMPARE_CORNER)_CELLS)
+# Each corner is timed with the func SDC as handed off and again with its
+# set_timing_derate lines left out, since the model carries no derate.
+HANDOFF_COMPARE_CORNERS ?= slow fast
 handoff_COMPARE_ENV = CHECK_NAME=compare CHECK_TOP=gsc CHECK_NETLIST=$(HANDOFF_CHECK_DIR)/gsc.v \
-    CHECK_VIEW=$(HANDOFF_CHECK_DIR)/gsc_func.sdc CHECK_LIBS='$(call handoff_libs,$(HANDOFF_COMPARE_CORNER))' \
-    CHECK_SPEF=$(HANDOFF_CHECK_DIR)/gsc_$(handoff_compare_name).spef \
-    CHECK_TILE=ecu CHECK_TILE_SPEF=$(HANDOFF_CHECK_DIR)/ecu_$(handoff_compare_name).spef \
-    CHECK_TILE_COPIES=$(HANDOFF_TILE_COPIES) CHECK_BLACK_BOXES='$(HANDOFF_BLACK_BOXES)' \
-    CHECK_WORK=$(HANDOFF_WORK)/compare COMPARE_MODEL=$(HANDOFF_CHECK_DIR)/gsc_$(handoff_compare_name).lib
+    CHECK_TILE=ecu CHECK_TILE_COPIES=$(HANDOFF_TILE_COPIES) CHECK_BLACK_BOXES='$(HANDOFF_BLACK_BOXES)' \
+    CHECK_WORK=$(HANDOFF_WORK)/compare
+handoff_compare_CORNER_ENV = CHECK_LIBS='$(call handoff_libs,$(1))' CHECK_SPEF=$(HANDOFF_CHECK_DIR)/gsc_$($(1)_CELLS).spef \
+    CHECK_TILE_SPEF=$(HANDOFF_CHECK_DIR)/ecu_$($(1)_CELLS).spef COMPARE_MODEL=$(HANDOFF_CHECK_DIR)/gsc_$($(1)_CELLS).lib
+handoff_NO_DERATES_SDC = $(HANDOFF_WORK)/compare/gsc_func_no_derates.sdc
 
 .PHONY: handoff-compare
 handoff-compare:
-	@mkdir -p $(HANDOFF_WORK)/compare
-	@for side in flat model; do \
-	    env $(handoff_COMPARE_ENV) COMPARE_SIDE=$$side COMPARE_OUT=$(HANDOFF_WORK)/compare/$$side.txt \
-	        $(handoff_STA) scripts/handoff_compare.tcl > $(HANDOFF_WORK)/compare/$$side.log 2>&1 || \
-	        { grep -v '^Warning' $(HANDOFF_WORK)/compare/$$side.log | tail -n 5; exit 1; }; \
-	done
-	@python3 scripts/handoff_compare.py --flat $(HANDOFF_WORK)/compare/flat.txt \
-	    --model $(HANDOFF_WORK)/compare/model.txt --corner $(handoff_compare_name) | \
-	    tee $(HANDOFF_WORK)/compare/$(handoff_compare_name).txt
+	@mkdir -p $(HANDOFF_WORK)/compare $(HANDOFF_TIMES)
+	@sed 's/^set_timing_derate/# handoff-compare: left out: &/' $(HANDOFF_CHECK_DIR)/gsc_func.sdc > $(handoff_NO_DERATES_SDC)
+	@grep -q '^# handoff-compare: left out' $(handoff_NO_DERATES_SDC) || \
+	    { echo "$@: $(HANDOFF_CHECK_DIR)/gsc_func.sdc sets no derate to leave out"; exit 1; }
+	@$(foreach corner,$(HANDOFF_COMPARE_CORNERS),\
+	started=$$(date +%s); \
+	for variant in derated no_derates; do \
+	    folder=$(HANDOFF_WORK)/compare/$($(corner)_CELLS)_$$variant; mkdir -p $$folder; \
+	    sdc=$(HANDOFF_CHECK_DIR)/gsc_func.sdc; [ $$variant = derated ] || sdc=$(handoff_NO_DERATES_SDC); \
+	    for side in flat model; do \
+	        echo "$@: $(corner), $$variant, $$side, log $$folder/$$side.log"; \
+	        env $(handoff_COMPARE_ENV) $(call handoff_compare_CORNER_ENV,$(corner)) CHECK_VIEW=$$sdc \
+	            COMPARE_SIDE=$$side COMPARE_OUT=$$folder/$$side.txt \
+	            $(handoff_STA) scripts/handoff_compare.tcl > $$folder/$$side.log 2>&1 || \
+	            { grep -v '^Warning' $$folder/$$side.log | tail -n 5; exit 1; }; \
+	    done; \
+	    python3 scripts/handoff_compare.py --flat $$folder/flat.txt --model $$folder/model.txt \
+	        --corner $($(corner)_CELLS) | tee $$folder.txt; \
+	done; \
+	$(call handoff_time,compare_$(corner),$$started) | tee $(HANDOFF_TIMES)/compare_$(corner).time;)
 
 .PHONY: handoff handoff-views handoff-check handoff-check-bad
 
 handoff-views: $(HANDOFF)/MANIFEST.tsv
 
 # Build and read back
+# The record of a run goes to times/handoff_all.time when it wrote every
+# view, to handoff_none.time when it wrote none and to handoff_some.time
+# otherwise, so that a run with nothing to do keeps the times of a full one.
 handoff: handoff-views
 	@echo "handoff: reading the views in $(HANDOFF) back"
-	@$(call handoff_check,$(HANDOFF),$(HANDOFF_WORK)/check)
+	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_TIMES)
+	@started=$$(date +%s); \
+	    $(call handoff_check,$(HANDOFF),$(HANDOFF_WORK)/check) | tee $(HANDOFF_WORK)/logs/readback.log; \
+	    $(call handoff_time,readback,$$started) | tee $(HANDOFF_TIMES)/readback.time
+	@written=$$(find $(HANDOFF) -type f ! -name MANIFEST.tsv -newermt @$(handoff_STARTED) | wc -l); \
+	    total=$(words $(HANDOFF_FILES)); \
+	    if [ $$written -eq $$total ]; then kind=all; elif [ $$written -eq 0 ]; then kind=none; else kind=some; fi; \
+	    { cat $(HANDOFF_TIMES)/views.time $(HANDOFF_TIMES)/readback.time; \
+	      $(call handoff_time,handoff,$(handoff_STARTED),$(handoff_comma) $$written of $$total views written); } \
+	        > $(HANDOFF_TIMES)/handoff_$$kind.time; \
+	    tail -n 1 $(HANDOFF_TIMES)/handoff_$$kind.time
 	@echo "handoff: the views are in $(HANDOFF), listed in $(HANDOFF)/MANIFEST.tsv"
 
 # Read back as it stands
 handoff-check:
-	@$(call handoff_check,$(HANDOFF_CHECK_DIR),$(HANDOFF_WORK)/check)
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@$(call handoff_check,$(HANDOFF_CHECK_DIR),$(HANDOFF_WORK)/check) | tee $(HANDOFF_WORK)/logs/readback.log
 
 # Bad case, empty tile LEF
 # The read-back must fail on ecu.lef and on the manifest, and on nothing else.
@@ -215,3 +252,43 @@ handoff-check-bad: $(HANDOFF)/MANIFEST.tsv
 	    grep -q '^FAIL MANIFEST.tsv: ecu.lef is empty' $(MEASURE)/logs/handoff_check_bad.log || \
 	    { echo "$@: the check failed on more than ecu.lef and the manifest"; exit 1; }
 	@grep '^FAIL' $(MEASURE)/logs/handoff_check_bad.log
+	@mkdir -p $(HANDOFF_TIMES)
+	@$(call handoff_time,check_bad,$(handoff_STARTED)) | tee $(HANDOFF_TIMES)/check_bad.time
+
+# Tables of the hand-off guide
+# They are read from the records of make handoff on an empty folder, make
+# handoff again, make handoff-check-bad and make handoff-compare on one build.
+HANDOFF_TABLES ?= doc/handoff_tables.rst
+HANDOFF_GSC_SIGNOFF ?= $(BUILD_ROOT)/signoff/gsc
+HANDOFF_ECU_SIGNOFF ?= $(BUILD_ROOT)/signoff/ecu
+handoff_TABLES = python3 scripts/handoff_tables.py --handoff $(HANDOFF) \
+    --folder-name $(patsubst $(BUILD_ROOT)/%,build/%,$(HANDOFF)) \
+    --signoff-gsc $(HANDOFF_GSC_SIGNOFF) --signoff-ecu $(HANDOFF_ECU_SIGNOFF) \
+    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$($(corner)_CELLS)) \
+    $(foreach mode,$(HANDOFF_MODES),--mode $(mode)) \
+    $(foreach corner,$(HANDOFF_COMPARE_CORNERS),--compare $(corner))
+
+.PHONY: handoff-tables handoff-tables-bad
+handoff-tables:
+	@test -n $(call quote,$(RUN)) -a -n $(call quote,$(COMMIT)) || \
+	    { echo "$@: name the run and the commit that finished the chip, as in make $@ RUN='run 16' COMMIT=1a2b3c4"; exit 1; }
+	$(handoff_TABLES) --work $(HANDOFF_WORK) --run $(call quote,$(RUN)) --build-commit $(call quote,$(COMMIT)) \
+	    --out $(HANDOFF_TABLES)
+
+# Bad case, one step log missing
+# The work folder is copied as links without the fast corner's Liberty log.
+handoff_TABLES_BAD_WORK = $(BUILD_ROOT)/handoff_tables_bad
+handoff_TABLES_BAD = $(handoff_TABLES) --work $(handoff_TABLES_BAD_WORK) --run 'bad case' --build-commit 0000000 \
+    --out $(handoff_TABLES_BAD_WORK)/tables.rst
+
+handoff-tables-bad:
+	@rm -rf $(handoff_TABLES_BAD_WORK)
+	@mkdir -p $(handoff_TABLES_BAD_WORK)
+	@cp -rs $(abspath $(HANDOFF_WORK))/times $(abspath $(HANDOFF_WORK))/logs $(abspath $(HANDOFF_WORK))/compare \
+	    $(abspath $(HANDOFF_WORK))/gsc_top.v $(handoff_TABLES_BAD_WORK)/
+	@rm $(handoff_TABLES_BAD_WORK)/logs/gsc_lib_fast.log
+	@echo "$@: $(handoff_TABLES_BAD_WORK) holds the hand-off records without logs/gsc_lib_fast.log"
+	$(call bad_case,handoff_tables_bad,$(handoff_TABLES_BAD),^MISS handoff/logs/gsc_lib_fast.log: missing,a missing Liberty log)
+	@test "$$(grep -c '^MISS' $(MEASURE)/logs/handoff_tables_bad.log)" -eq 1 || \
+	    { echo "$@: the script missed more than the one log"; exit 1; }
+	@test ! -e $(handoff_TABLES_BAD_WORK)/tables.rst || { echo "$@: the script wrote tables without the log"; exit 1; }
