@@ -50,9 +50,9 @@ module gsc_tb;
     logic drop_sync = 1'b0;
     logic stream_rdy = 1'b0;
     logic ev_clk = 1'b0;
-    logic [15:0] ev_d = '0;
-    logic ev_valid = 1'b0;
-    logic ev_frame = 1'b0;
+    wire [15:0] ev_d;
+    wire ev_valid;
+    wire ev_frame;
     wire fault;
     wire res_clk;
     wire [15:0] res_d;
@@ -467,6 +467,52 @@ module gsc_tb;
 
     // Clock of the input bus as the chip samples it
     wire bus_clk = test_mode ? clk : ev_clk;
+
+    // Input word as the bench sends it, drive_delay after a bus_clk edge
+    logic [15:0] bus_d = '0;
+    logic bus_valid = 1'b0;
+    logic bus_frame = 1'b0;
+    wire [17:0] bus_word = {bus_frame, bus_valid, bus_d};
+
+    // Drive the pins at the limits of the input timing
+    // Outside test mode the pins are unknown from 1.0 ns after each rising
+    // edge of ev_clk until its falling edge, 5.0 ns after it, where a
+    // nonblocking assignment settles them as a flop would. A chip flop on
+    // that falling edge therefore takes the unknown word in any simulator.
+    // Two-state simulators see the complement of the word in place of X.
+    localparam real INPUT_HOLD_NS = 1.0;
+    localparam real INPUT_SETTLE_NS = 5.0;
+    logic unknown_probe = 1'bx;
+    bit four_state = 1'b0;
+    int windows_opened = 0;
+    int windows_closed = 0;
+    logic [17:0] settled_word = '0;
+    wire [17:0] unknown_word = four_state ? 18'bx : ~bus_word;
+    wire window_open = windows_opened != windows_closed;
+
+    assign {ev_frame, ev_valid, ev_d} = test_mode ? bus_word : (window_open ? unknown_word : settled_word);
+
+    initial begin
+        four_state = $isunknown(unknown_probe);
+        wait (options_ready);
+        if (!test_mode && period / 2.0 > INPUT_SETTLE_NS)
+            fail($sformatf("bench: ev_clk falls %0.2f ns after its rising edge, past the input window", period / 2.0));
+    end
+
+    always @(posedge ev_clk) begin
+        #(INPUT_HOLD_NS);
+        windows_opened++;
+    end
+
+    always @(negedge ev_clk) begin
+        windows_closed <= windows_opened;
+        settled_word <= bus_word;
+    end
+
+    // A word sent while ev_clk is low would reach the pins a cycle late
+    always @(bus_word)
+        if (windows_opened > 0 && !test_mode && !ev_clk)
+            fail("bench: input word sent while ev_clk is low");
 
     // Scan outputs share res_d[3:0] in test mode, so checks compare bits 15:4 there
     function automatic word_t seen_bits(input word_t w);
@@ -928,9 +974,9 @@ module gsc_tb;
         for (int i = 0; i < p.words.size(); i++) begin
             if (p.gaps.size() > i)
                 for (int g = 0; g < p.gaps[i]; g++) begin
-                    ev_frame = 1'b1;
-                    ev_valid = 1'b0;
-                    ev_d = '0;
+                    bus_frame = 1'b1;
+                    bus_valid = 1'b0;
+                    bus_d = '0;
                     @(posedge bus_clk);
                     if (p.frame_edge < 0)
                         p.frame_edge = edge_of($realtime);
@@ -938,9 +984,9 @@ module gsc_tb;
                         in_reset = 1;
                     #(drive_delay);
                 end
-            ev_frame = 1'b1;
-            ev_valid = 1'b1;
-            ev_d = p.words[i];
+            bus_frame = 1'b1;
+            bus_valid = 1'b1;
+            bus_d = p.words[i];
             @(posedge bus_clk);
             if (p.frame_edge < 0)
                 p.frame_edge = edge_of($realtime);
@@ -954,9 +1000,9 @@ module gsc_tb;
             p.frame_edge = -100;
         packet_sent(p);
         #(drive_delay);
-        ev_frame = 1'b0;
-        ev_valid = 1'b0;
-        ev_d = '0;
+        bus_frame = 1'b0;
+        bus_valid = 1'b0;
+        bus_d = '0;
         driver_busy = 0;
     endtask
 
@@ -2473,7 +2519,47 @@ module gsc_tb;
             end
             wait_all_reported();
             note($sformatf("%0d events checked", events_checked));
+
+            // Circle in the last two rows of every unit, on the rim and off it
+            load_setup(last_rows());
+            host_commit();
+            wait_shadow_free();
+            foreach (rim[k])
+                for (int d = 0; d < 2; d++) begin
+                    for (int j = 0; j < 8; j++)
+                        value[j] = pick(0, 1000);
+                    value[0] = 2600 + rim[k][0] - 2048 + d * pick(-2, 2);
+                    value[1] = 2600 + rim[k][1] - 2048;
+                    send_paced(event_packet(word_t'(16'h0800 + 2 * k + d), value));
+                end
+            for (int k = 0; k < 8; k++) begin
+                for (int j = 0; j < 8; j++)
+                    value[j] = pick(0, 1000);
+                value[0] = 552 + pick(-30, 30);
+                value[1] = 552 + pick(-30, 30);
+                send_paced(event_packet(word_t'(16'h0900 + k), value), 64);
+            end
+            wait_all_reported();
+            note($sformatf("circle in rows 30 and 31: %0d events checked", events_checked));
         endtask
+
+        // Every unit full, with the circle's offsets in row 30 and its test in
+        // row 31. Unless the next pass follows at once, the test's result
+        // leaves the tile after every other stage of the pipeline has emptied.
+        function automatic gate_setup last_rows();
+            gate_setup g;
+            g = new();
+            for (int u = 0; u < UNITS; u++) begin
+                for (int r = 0; r < 30; r++)
+                    g.add(u, quadrant(r % 8, (r + 3) % 8, r, 0, 2048 + 10 * r, 2048 - 10 * r, 0));
+                g.add(u, ellipse_offsets(0, 1, 31, 0, 2600, 2600, 2048, 2048));
+                g.add(u, ellipse_test(16 + u, 0, 400));
+            end
+            for (int u = 0; u < UNITS; u++)
+                g.node(u, 1, 16 + u, 16 + u, u + 1);
+            g.finish();
+            return g;
+        endfunction
 
         // The same octagon and circle in every unit, on gates 16 + u and
         // 24 + u, so that one point tests the edge arithmetic of all units
@@ -3194,9 +3280,9 @@ module gsc_tb;
         task automatic raw_word(input bit frame, input bit valid, input word_t word);
             @(posedge bus_clk);
             #(drive_delay);
-            ev_frame = frame;
-            ev_valid = valid;
-            ev_d = word;
+            bus_frame = frame;
+            bus_valid = valid;
+            bus_d = word;
         endtask
 
         task automatic run_resets();
@@ -3219,7 +3305,7 @@ module gsc_tb;
             begin
                 int tries;
                 tries = 0;
-                while (!(res_valid === 1'b1 && record_words.size() == 1 && (driver_busy && ev_valid || tries > 100))) begin
+                while (!(res_valid === 1'b1 && record_words.size() == 1 && (driver_busy && bus_valid || tries > 100))) begin
                     @(posedge clk);
                     tries++;
                     if (tries > 5000)
@@ -3258,9 +3344,9 @@ module gsc_tb;
             first.sent_ns = $realtime;
             packet_sent(first);
             #(drive_delay);
-            ev_frame = 1'b0;
-            ev_valid = 1'b0;
-            ev_d = '0;
+            bus_frame = 1'b0;
+            bus_valid = 1'b0;
+            bus_d = '0;
             if (!first.taken)
                 fail("bench: the packet after the reset was not taken by the model");
             driver_enabled = 1;
@@ -3610,7 +3696,7 @@ module gsc_tb;
     initial begin
         int limit;
         wait (options_ready);
-        limit = test_mode ? 40000 : 400000;
+        limit = test_mode ? 40000 : 150000;
         #(cycles(limit));
         fail($sformatf("watchdog: run '%s' did not finish in %0d cycles", test_name, limit));
     end
