@@ -26,11 +26,11 @@ gsc,core_area_um2,3.05878e+06
 gsc,die_area_um2,5.89033e+06
 gsc,excepted_endpoints,598
 gsc,exceptions,15
-gsc,hold_slack_ns,0.028981
+gsc,hold_slack_ns,0.025201
 gsc,max_delays_ns,10
 gsc,period_ns,10
 gsc,power_mw,67.439
-gsc,setup_slack_ns,0.524628
+gsc,setup_slack_ns,0.137652
 gsc,synth_cells,16485
 gsc,timed_endpoints,25915
 gsc,wire_length_um,1.741e+06
