@@ -55,7 +55,7 @@ clocks gives the delay from each ``clk`` edge at its pin to the matching edge
 of ``res_clk`` and ``chg_clk`` at theirs, and the high time of each forwarded
 clock as a share of the period.
 
-In run 15 the rising edge of a forwarded clock comes most of a core period
+In run 16 the rising edge of a forwarded clock comes most of a core period
 after the falling edge of ``clk`` at the slow corner, and less than half a
 period after it at the fast corner (table of forwarded clocks). You must therefore time the result and
 charge outputs against their own forwarded clock and never against ``clk``.
@@ -63,8 +63,8 @@ charge outputs against their own forwarded clock and never against ``clk``.
 The high time assumes a ``clk`` with equal high and low times at its pin, and
 a duty cycle error of ``clk`` adds to it. It is below half the period at every
 corner, mostly because the ``clk`` input pad passes a falling edge about
-0.7 ns later than a rising one at the slow corner (run 15's sign-off path
-reports).
+0.6 ns later than a rising one at the slow corner (0.771 against 0.181 ns in
+run 16's sign-off path reports).
 
 Event inputs
 ------------
@@ -144,7 +144,7 @@ may be missed.
 
 ``rst_n`` clears the synchronisers without a clock, so a low pulse acts once
 it is longer than the shortest low pulse in the table, which is the reset
-pins' own minimum pulse corrected for the pad. In run 15 that is under
+pins' own minimum pulse corrected for the pad. In run 16 that is under
 1.4 ns at every corner, so a glitch on ``rst_n`` can reset the chip, and you must
 keep the line free of glitches.
 
@@ -226,14 +226,14 @@ before the load ends.
 Limits of this sheet
 --------------------
 
-The tables are static timing figures of run 15's layout at the pins, and
+The tables are static timing figures of run 16's layout at the pins, and
 the figures in the text above name the run and the table or report that they
 come from. They leave out the board, so you must add the trace delays and the skew between
 ``ev_clk`` and its data, and between each forwarded clock and its outputs, on
 your own board. No part has been measured. The pulse figures of the
 asynchronous inputs leave out clock jitter.
 
-Figures of run 15
+Figures of run 16
 -----------------
 
 .. include:: board_timing_tables.rst

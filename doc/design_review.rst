@@ -285,3 +285,181 @@ it.
      - Each stage records the cells that its hold repair adds, and the check
        counts the recorded cells still in the database
      - run 12: chip 264 cells (0.87%), tile 152 (3.33%), all recorded; bad case ``measure-hold-area-bad``
+
+Found in reading release 1.1
+----------------------------
+
+Release 1.1 (run 15) was read as chip integration would read it, from the
+README, the run records, the sign-off excerpts, the tile's route stage, the
+mutant record, the utilization script and the hand-off guide. Each finding
+below was closed at its cause in release 1.2, which run 16 built from one
+``make signoff`` of a clean clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-29
+     - Sign-off's antenna check of the chip left the tiles' inputs out, for
+       want of ``ANTENNAGATEAREA`` in the tile's abstract. The chip's nets
+       into the six tiles, the longest on the die, were neither checked nor
+       repaired at the chip, and the diode beside each tile input was a
+       guard that no check weighed
+     - high
+     - The tile's view stage adds to the abstract, for each pin, the gate
+       area that its net reaches inside the tile and the diffusion tied to
+       it (``flow/ecu/antenna.py``), and refuses a pin whose areas are
+       unknown. The pin diodes stay, because without their diffusion 9 of
+       run 15's chip nets broke the Metal4 cumulative ratio of 200 (up to
+       1,168 on ``g_unit[3]``'s ``scan_in``)
+     - run 16: sign-off antenna PASS, its note names only the kit's
+       ``sg13g2_IOPadOut16mA`` and ``bondpad_70x70``; ``make ci-views-bad``
+       (an input that reaches no gate)
+   * - DR-30
+     - The tile's route, finish and view sessions read one nominal SPEF
+       into both corners, while sign-off and the chip scale the wire
+       capacitance per corner (1.12 slow, 0.88 fast). The tile's route
+       report read +0.549 ns at slow where sign-off read +0.386 ns, and the
+       tile's Liberty views carried nominal wires at every corner
+     - medium
+     - Both levels write each corner's copy of the extracted SPEF with
+       sign-off's scale (``flow/parasitics.tcl``), and each view session
+       reads its own corner's copy
+     - run 16: the tile's route report reads +0.386 ns setup and +0.178 ns
+       hold at slow, as sign-off does, on an unchanged layout; the chip's
+       flat timing passes 42 of 42 items in each mode and corner
+   * - DR-31
+     - 86 of run 15's 319 SRAM pin buffers sat on tie cells' nets
+       (``A_BM``, ``A_BIST_DIN``, ``A_BIST_BM``), which carry no edge
+     - low
+     - The route stage and the ECO's slew buffering leave a pin whose net a
+       tie cell drives unbuffered. The tile has no SRAM pin buffering, so
+       nothing is removed there
+     - run 16: 0 buffers on tie nets (400 tied pins left out), 239 on
+       signal nets, 0 in the ECO
+   * - DR-32
+     - Mutant ``gsc.v:53`` (``ev_clk`` inverted at its pad) survived, with a
+       wrong reason: every input word was taken to be stable at both edges.
+       The interface specification lets a word change from 1.0 to 5.0 ns
+       after the rising edge, so the falling edge of a 50% clock has no
+       setup room. The bench drove every word 2.5 ns after the edge, held
+       stable
+     - medium
+     - Outside test mode the bench makes the event inputs unknown from
+       1.0 ns after each rising edge of ``ev_clk`` and settles them on its
+       falling edge, 5.0 ns after it (the complement of the word stands in
+       for X in a two-state simulator). The ``gates`` run ends with an
+       ellipse in each unit's last two rows. Every other survivor has a
+       test or a reason below
+     - ``signoff run --only lock,design,bench,mutants``: ``gsc.v:53``
+       caught by every functional run, ``ecu.v:236`` (``result_valid``)
+       caught by ``gates``; run 16: chip 28 of 30 and 18 of 20, tile 28 of
+       30 and 17 of 20
+   * - DR-33
+     - The utilization check passed any figure above 0% and at most 100%,
+       so its PASS in the README said nothing
+     - low
+     - The check judges the chip's die by the sizing rule: the die is the
+       2,427 um square fixed at RTL freeze, and the freeze figure (1,627,495
+       um2) fills 53% of the core within 0.5 points while 53% binds over the
+       pad ring. Level figures are reported without a verdict, and only a
+       core that its cells overfill fails
+     - run 15: die PASS, core PASS at 53.21%; ``make
+       measure-utilization-bad`` (a die and core grown by 100 um: 47.61%)
+   * - DR-34
+     - The hand-off guide's sizes, times and model-against-flat table, and
+       some prose of the board timing sheet, came from run 13
+     - low
+     - ``make handoff`` records each step's time, ``make handoff-compare``
+       times slow and fast with and without derates, and ``make
+       handoff-tables`` writes the guide's tables from those records
+       (``make handoff-tables-bad`` refuses a missing record)
+     - run 16: the guide's tables generated from its hand-off (23 of 23
+       read-back lines), the board timing tables and pad list regenerated
+   * - DR-35
+     - Release 1.1 carried the gaps DR-29 to DR-34
+     - medium
+     - Release 1.2: one ``make signoff`` of a clean clone of the release
+       commit, ``signoff run --release`` at both levels, ``make handoff``
+     - run 16: ``make signoff`` at ``645f388``, tile SIGNOFF PASS, chip 29
+       checks and its record renewed at ``88fdb85`` for the new setup
+       slack, then ``--release`` at the tile; run 17, a clean ``make signoff`` of
+       ``88fdb85``, not finished when this was written
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Sign-off's mutants check passes at both levels in release 1.2. No input
+that the specifications allow shows the survivors below, for the reason
+given, and none has a killing test yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Level
+     - Survivor
+     - Reason
+   * - ``gsc``
+     - ``gfold.v:44``, ``pass_go`` stuck at 1 (``next_set`` and ``next_ts``
+       loaded every cycle)
+     - ``gfold`` uses these values 7 cycles after ``pass_go``. They come
+       from ``xform``'s event registers, which load on the next event's
+       eighth beat, and events issue at most once every 32 cycles, so the
+       values change at least 28 cycles after ``pass_go`` (GSC
+       specification, Units and pipeline; interface specification, Input
+       rate)
+   * - ``gsc``
+     - ``dropt.v:176``, ``tree_valid`` stuck at 1 (event registers loaded
+       every cycle)
+     - ``dropt`` is done with the event registers within 7 cycles of
+       ``tree_valid``, and the gate tree's outputs hold until the next
+       event's fold, at least 16 cycles later (GSC specification, Units and
+       pipeline; interface specification, Drop timeline and Input rate)
+   * - ``gsc``
+     - ``resout.v:28``, ``take_rec`` stuck at 1 in ``take_rec & rec_last``
+       (control)
+     - Equivalent. ``rec_last`` is high only on a word after a header has
+       been taken, and from the header to its last word ``resout`` holds
+       ``rec_ready`` high, so ``take_rec`` is high whenever ``rec_last`` is
+       (GSC specification, Front to back). Sign-off's prover proved it in
+       run 15 and left it undecided in the bench's trial runs
+   * - ``gsc``
+     - ``ecu.v:396``, ``x_valid`` never reset in ``g_unit[2]`` (control)
+     - ``gfold`` folds a tile result only with ``x_valid`` and ``x_hit``
+       both high, and ``x_hit`` keeps its reset. ``x_valid`` falls at the
+       first clock edge in reset, which the reset synchroniser holds for at
+       least two edges (interface specification, Resets)
+   * - ``ecu``
+     - ``sram_sp.v:24``, ``we`` stuck at 0 in ``~we`` (read enable high
+       during writes)
+     - The tile uses bank data only in the cycle after a read, and a write
+       is served only in a cycle with no pass read and starts no read
+       capture, so the written word is never used (GSC specification, Tile
+       interface and Memories)
+   * - ``ecu``
+     - ``ecu.v:236``, ``pipe_enable`` stuck at 1
+     - Every valid bit is in the enable, so the stages change only while
+       they hold no valid data. The offsets products that the ellipse test
+       carries from the record before it pass while the pass keeps the
+       clock running, as the test in the last two rows shows (interface
+       specification, Gates)
+   * - ``ecu``
+     - ``ecu.v:193``, ``read_capture`` and ``pending`` never reset;
+       ``ecu.v:320``, ``operand_valid`` never reset (control)
+     - Each takes its next value from flops held in reset, so it clears at
+       the first edge, and the core reset covers at least two edges. In
+       test mode the synchroniser is bypassed, and a pulse between two
+       edges could leave one set for up to 3 cycles. No request is then
+       outstanding and no event reaches the tiles that soon (interface
+       specification, Resets and Scan)
+
+The interface specification states no duty cycle for ``ev_clk``, so the
+bench keeps 50%. The kill of ``gsc.v:53`` comes from the bench's watchdog,
+because no read-back latency is specified that a check could time. The test
+mode run still drives inputs 2.5 ns after ``clk``, held stable.

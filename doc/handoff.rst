@@ -34,7 +34,7 @@ The views
        obstructed.
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database
    * - ``ecu.lef``
-     - The abstract of the tile.
+     - The abstract of the tile, with each pin's antenna areas.
      - A copy of the view from the tile flow
    * - ``gsc.v``
      - The netlist of the chip with the tile as a cell, followed in the same
@@ -102,9 +102,15 @@ Tile views
 ~~~~~~~~~~
 
 The LEF and Liberty of the tile come unchanged from the tile flow (``make
-views-ecu``). The Liberty was written from the tile flow's own extraction of
-the routed tile, not from sign-off's. It lists ``VDD`` and ``VSS`` as plain
-input pins without timing, and the netlists do not have these pins.
+views-ecu``). Each input pin of the LEF carries ``ANTENNAGATEAREA``, the gate
+area that its net reaches inside the tile, and each pin ``ANTENNADIFFAREA``,
+the diffusion tied to it (the pin diode of an input, the driver of an
+output), so your antenna check and repair weigh the wires that you draw to
+the tile. The tile's own wires from pin to gate are not in it. The Liberty
+was written from the tile flow's own extraction of the routed tile, not from
+sign-off's, with the wire capacitance of each corner scaled as sign-off
+scales it. It lists ``VDD`` and ``VSS`` as plain input pins without timing,
+and the netlists do not have these pins.
 
 Building the folder
 -------------------
@@ -366,28 +372,26 @@ the fast chip Liberty.
 
 .. include:: handoff_tables.rst
 
-In run 15 the read-back gives the slacks of sign-off at slow in every case
-but one. The chip's func setup slack is lower in the read-back than in
-sign-off, and it equals the func setup slack of the tile's own sign-off. The
-read-back times the paths inside each tile from the tile's parasitics, so its
-worst setup path most likely lies inside a tile. The session that writes the
-slow model times each tile by its Liberty and reports 0.517 ns, as sign-off
-does, though with the model's constraints. The path itself has not been
-reported.
+In run 16 the read-back gives the slacks of sign-off at slow in every case,
+and the session that writes the slow model reports 0.138 ns of setup with
+the model's constraints, as sign-off does. In run 15 the chip's func setup
+slack of the read-back equalled the tile's own (0.386 ns against sign-off's
+0.517 ns), because the read-back times the paths inside each tile from the
+tile's parasitics. In run 16 the chip's worst path lies outside the tiles.
 
-Where the ports are timed against a clock, the model of run 15 is within
-0.33 ns of the flat chip at slow, except for the setup of ``ev_d[0]`` and
-``ev_d[3]``, where it is optimistic by 1.17 and 1.20 ns (per-bit slacks in
+Where the ports are timed against a clock, the model of run 16 is within
+0.30 ns of the flat chip at slow, except for the setup of ``ev_d[0]`` and
+``ev_d[3]``, where it is optimistic by 1.16 and 1.19 ns (per-bit slacks in
 ``build/handoff_work/compare``). In run 13 the same two bits stood out, and
 their worst paths were scan data into ``clk`` flops under the
-``-ignore_clock_latency`` bound. These paths have not been traced again in
-run 15. At fast the differences are smaller, and the same two bits are the
+``-ignore_clock_latency`` bound. These paths have not been traced again
+since. At fast the differences are smaller, and the same two bits are the
 largest, at 0.34 and 0.36 ns.
 
 The derates make most of the setup gap on the outputs. The input checks of the
 model carry no derate, so the model is optimistic there. On the outputs, the
 wrapper derates each whole arc including the clock insertion, with no credit
 for the clock path that launch and capture share inside the chip, so the
-model is pessimistic there. Without the derates, the model of run 15 is
+model is pessimistic there. Without the derates, the model of run 16 is
 optimistic by about 0.1 ns on output hold at slow, and the max delay ports
-stay 1.1 to 2.3 ns off.
+stay 1.1 to 2.2 ns off.

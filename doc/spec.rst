@@ -527,7 +527,10 @@ at ``N_ECU`` = 6 gave these:
 
 Scan flops, the clock tree and repair buffers took the chip's cells from
 334,862 um2 at synthesis to 483,224 um2 once routed, and the tiles from
-106,666 um2 to 125,027 um2 each, so the 53% figure binds at RTL freeze. The
+106,666 um2 to 125,027 um2 each, so the 53% figure binds at RTL freeze. With
+the chip SRAMs' 394,109 um2 these make the freeze figure of 1,627,495 um2,
+which fills 53.2% of the fixed core. The own utilization check holds the die
+to this rule, within 0.5 points for the grid. The
 core is fixed at 1,752 um a side (1,751.5 x 1,746.4 um on the site grid) and
 the die at 2,427 um square. The first pass (runs 8 and 9) was drawn on the
 earlier 1,651.2 x 1,648.1 um core and 2,327 um die, at 59.8% with each tile

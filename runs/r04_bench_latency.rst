@@ -93,3 +93,13 @@ reason given. They stay listed until a test or a proof settles them.
      - ``ecu.v:193`` and ``ecu.v:320``, ``read_capture``, ``pending`` and
        ``operand_valid`` never reset (control)
      - Each is reloaded from reset-held logic at the first edge in reset
+
+Two of these reasons were wrong, and release 1.2 corrects them. The
+interface specification lets an event word change anywhere from 1.0 to
+5.0 ns after the rising edge of ``ev_clk``, so the falling edge of a 50%
+clock has no setup room, and the bench of this run drove every word 2.5 ns
+after the edge, held stable, which is kinder than the specification. With
+the words unknown over that window, every functional run catches
+``gsc.v:53``. The ``result_valid`` term of ``ecu.v:236`` is caught by a test
+with an ellipse in each unit's last two rows. The current survivors and
+their reasons are listed in the design review record (DR-32).
