@@ -255,3 +255,19 @@ slow 0.487 ns in func and 0.494 ns in shift (0.452 and 0.472), the test
 clock re-tap predicting 0.568 ns where 0.494 ns was measured flat. The
 utilization check passed the die (2,427 um square) and the core (freeze
 figure at 53.21%).
+
+Release and hand-off
+--------------------
+
+On run 16's build, with the renewed record, ``signoff run --release`` gave
+SIGNOFF PASS at both levels: 28 checks at the tile (record 19 of 19, 10
+minutes at 4 threads) and 30 at the chip (record 20 of 20, 36 minutes at 4
+threads, beside the hand-off and run 17's build). The lock check reads N/A
+in a clone that has no locked folder beside it; ``signoff lock`` in the
+working checkout passed. ``make handoff`` wrote the 22 views from an empty
+folder and read all 23 lines back, ``make handoff-check-bad`` and ``make
+handoff-tables-bad`` failed as they must, ``make handoff-compare`` timed the
+model against the flat chip at slow and fast, and ``make handoff-tables``
+wrote the guide's tables. The board timing tables, the pad list and the
+layout pictures were generated from the same build; the tile's picture came
+out unchanged.

@@ -24,9 +24,9 @@ SIGNOFF PASS (28 checks). The chip passed 29 checks and failed only its
 record: setup slack 0.138 ns against run 14's recorded 0.525 ns, outside 2%
 of the period, after the tile's per-corner views moved the chip's placement
 and repair. Commit `88fdb85` records run 16's slack figures (`signoff run
---only slack,record --record`). `signoff run --release` then passed at the
-tile on run 16's build, and the chip's was still running when this was
-written. Run 17, a clean `make signoff` of `88fdb85`
+--only slack,record --record`), and `signoff run --release` then passed at
+both levels on run 16's build: 28 checks at the tile (record 19 of 19) and
+30 at the chip (record 20 of 20), `runs/excerpts/release_run16.txt`. Run 17, a clean `make signoff` of `88fdb85`
 to show the renewed record passing from an empty folder, had not finished
 when this was written.
 
@@ -36,7 +36,7 @@ when this was written.
 | RTL, 12 units and the tile, `N_ECU` = 6 | frozen at `1b2cbec` |
 | Testbench and reference model, 11 runs, event inputs unknown over the input window | all pass at both levels, also at gate level |
 | Tile: scan, tree, routing, fill, GDS, views per corner (one session and one SPEF scale a corner), abstract with antenna areas | SIGNOFF PASS (run 16) |
-| Chip: scan (4 chains of 1,828 to 1,829 flops), budgeted clock tree, routing, two-round ECO with the test clock re-tap, fill, seal ring, GDS | 29 of 30 checks pass in run 16, record renewed (see above), 0 router markers, no overflow |
+| Chip: scan (4 chains of 1,828 to 1,829 flops), budgeted clock tree, routing, two-round ECO with the test clock re-tap, fill, seal ring, GDS | SIGNOFF PASS with `--release` (run 16, record renewed), 0 router markers, no overflow |
 | Hand-off views with manifest (`make handoff`) | 22 views, 23 read-back lines pass, the guide's tables generated (run 16) |
 | Own measurements | all pass on run 16 (table below) |
 | CI (`.ci/run` in a clean clone, empty HOME) | 26 passed, 0 failed in 21 min 31 s at commit `645f388`, beside run 16's build |
@@ -132,7 +132,8 @@ uncertainty, unless marked as the flat own measurement.
 views, 4,238 s for the chip from synthesis to GDS, 401 s for the tile's
 sign-off, 2,835 s for the chip's and 399 s for the measurements, at 8
 threads: 2 h 22 min in all, with a CI trial beside it for the first half
-hour.
+hour. `signoff run --release` then took 10 minutes for the tile and 36
+minutes for the chip at 4 threads, beside the hand-off and another build.
 
 ## RTL freeze and die
 
