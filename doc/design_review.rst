@@ -389,7 +389,8 @@ below was closed at its cause in release 1.2, which run 16 built from one
      - run 16: ``make signoff`` at ``645f388``, tile SIGNOFF PASS, chip 29
        checks and its record renewed at ``88fdb85`` for the new setup
        slack, then ``--release`` at both levels (28 and 30 checks); run 17, a clean ``make signoff`` of
-       ``88fdb85``, not finished when this was written
+       ``88fdb85``: SIGNOFF PASS at both levels (record 20 of 20), every own
+       measurement passing
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

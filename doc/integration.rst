@@ -14,7 +14,9 @@ Release 1.2 is signed off at both levels on run 16, one ``make signoff``
 from an empty folder: ``signoff run`` judged SIGNOFF PASS at the tile (28
 checks), and at the chip 29 checks passed and the record of sign-off's
 figures was renewed for the chip's new setup slack, after which ``signoff
-run --release`` passed at both levels on the same build. The checks cover
+run --release`` passed at both levels on the same build. Run 17 built the
+release commit again from an empty folder and gave SIGNOFF PASS at both
+levels with the same figures. The checks cover
 function, equivalence with the RTL, timing in the functional and scan shift
 modes at three corners, electrical limits, clocks, power and drop, layout
 rules, LVS and antennas, the tiles' input pins included. The project's own

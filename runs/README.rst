@@ -185,11 +185,22 @@ figure. The records beside this table give cause and fix.
      - 0 (sign-off drc), 0 (router)
      - 491,940
 
+   * - 17
+     - ``ecu``, ``gsc``
+     - clean ``make signoff`` of the release 1.2 commit with run 16's
+       recorded slack, full sign-off of both
+     - +0.138 (sign-off)
+     - 0.000
+     - 0.025 fast (sign-off)
+     - 0
+     - 0 (sign-off drc), 0 (router)
+     - 491,940
+
 Records: ``r01_first_synthesis.rst``, ``r02_tile_height.rst``,
 ``r03_chip_placement.rst``, ``r04_bench_latency.rst``,
 ``r05_chip_congestion.rst``, ``r06_tile_route.rst``, ``r07_tile_scan.rst``,
 ``r08_chip_scan_and_tree.rst``, ``r09_chip_route.rst``,
 ``r10_chip_closure.rst`` (runs 10 and 11), ``r12_clock_budget.rst`` (runs
 12 and 13 with their trials), ``r14_release.rst`` (runs 14 and 15 with
-their trials), ``r16_release12.rst`` (release 1.2). Short excerpts of the sign-off
+their trials), ``r16_release12.rst`` (runs 16 and 17, release 1.2). Short excerpts of the sign-off
 reports are in ``excerpts/``.

@@ -8,7 +8,8 @@ nets, a mutant survived on a wrong reason, the utilization check judged
 nothing, and the hand-off guide quoted run 13. Each is closed at its cause
 (design review record, DR-29 to DR-35), and run 16 builds release 1.2 with
 one ``make signoff THREADS=8`` from an empty folder in a clean clone of
-commit ``645f388``. The RTL is still the one frozen at ``1b2cbec``.
+commit ``645f388``. Run 17 builds the release commit ``88fdb85``, which adds
+run 16's recorded chip slack, the same way. The RTL is still the one frozen at ``1b2cbec``.
 
 Antenna values of the tile
 --------------------------
@@ -271,3 +272,30 @@ model against the flat chip at slow and fast, and ``make handoff-tables``
 wrote the guide's tables. The board timing tables, the pad list and the
 layout pictures were generated from the same build; the tile's picture came
 out unchanged.
+
+Run 17
+------
+
+Run 17 was one ``make signoff THREADS=8`` from an empty folder in a clean
+clone of ``88fdb85``, the release commit, started while run 16's release
+runs and hand-off were still going. It gave SIGNOFF PASS at the tile (28
+checks, 327 s) and at the chip (30 checks, record 20 of 20, 2,658 s), and
+every own measurement passed. Sign-off's figures and the own measurements'
+PASS lines are the same as run 16's, so the documents keep run 16's
+figures. The whole run took 7,820 s (tile build 632 s, chip build 3,805 s,
+measurements 398 s).
+
+Not done
+--------
+
+- A chip route without the 372 diodes beside the gates that tiles drive was
+  not tried, so they stay.
+- The abstract gives no ``ANTENNAPARTIALMETALAREA`` for the tile's own wire
+  from pin to gate. OpenROAD's checker does not read it, and the pin diodes
+  cover it.
+- The interface specification states no duty cycle for ``ev_clk``, so the
+  bench keeps 50%. ``gsc.v:53`` is killed by the bench's watchdog, not by a
+  named check, and the Verilator runs see the complement of a word, not X.
+- Sign-off's prover left ``resout.v:28`` undecided in runs 16 and 17, where
+  it proved it equivalent in run 15.
+- ``signoff run --release`` ran on run 16's build, not on run 17's.

@@ -26,9 +26,12 @@ of the period, after the tile's per-corner views moved the chip's placement
 and repair. Commit `88fdb85` records run 16's slack figures (`signoff run
 --only slack,record --record`), and `signoff run --release` then passed at
 both levels on run 16's build: 28 checks at the tile (record 19 of 19) and
-30 at the chip (record 20 of 20), `runs/excerpts/release_run16.txt`. Run 17, a clean `make signoff` of `88fdb85`
-to show the renewed record passing from an empty folder, had not finished
-when this was written.
+30 at the chip (record 20 of 20), `runs/excerpts/release_run16.txt`.
+Run 17 then built the release commit `88fdb85` with one `make signoff
+THREADS=8` from an empty folder in a clean clone: SIGNOFF PASS at the tile
+(28 checks) and at the chip (30 checks, record 20 of 20), every own
+measurement passing with run 16's figures, in 2 h 10 min
+(`runs/excerpts/build_run17.txt`).
 
 | Item | State |
 | --- | --- |
@@ -57,8 +60,9 @@ independent.
 
 ## Release 1.2
 
-Release 1.2 is commit `88fdb85`: the commit `645f388` that built run 16,
-with run 16's chip slack figures recorded. It holds the RTL, the flow that
+Release 1.2 is the commit tagged `v1.2` (`88fdb85`): the commit `645f388`
+that built run 16, with run 16's chip slack figures recorded, which run 17
+built and signed off again from an empty folder. It holds the RTL, the flow that
 builds both levels to a filled, sealed GDS, the constraints of both modes,
 the sign-off configurations, the tests, and the documents: specification,
 interface specification, pad list, board timing sheet, integration notes
