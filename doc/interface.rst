@@ -229,8 +229,8 @@ word, in up to 9 cycles for a write of registers, gate program, class or
 charge words and up to 17 cycles for a write of matrix or segment words, so
 the FIFO keeps up as long as packets of any kind start at most once every 32
 ``ev_clk`` cycles on average. Up to four writes to ``DROP_DELAY``,
-``MAX_DELAY``, ``PHASE_WINDOW`` and ``DROP_COUNTER`` can wait for their place
-in the event order without holding the parser. Reads, writes to a shadow that
+``MAX_DELAY``, ``PHASE_WINDOW``, ``DROP_COUNTER`` and ``SORT_MODE`` can wait
+for their place in the event order without holding the parser. Reads, writes to a shadow that
 is not free and vertex-bank reads hold the parser, as their sections say.
 
 The input FIFO holds 32 words. A packet that arrives while the FIFO is full
@@ -443,6 +443,12 @@ Registers
      - 8
      - Cycles from the synchronised drop sync edge to the charge strobe
        (bits 11:0, at least 8)
+   * - ``0x15``
+     - ``SORT_MODE``
+     - RW, ordered
+     - 0
+     - Bit 0 selects single-cell mode (1) or purity mode (0), see `Drop
+       timeline`_. Release 1.3 and later.
    * - ``0x20``
      - ``INPUT_RESET``
      - W
@@ -452,6 +458,13 @@ Registers
 Unused register addresses read 0 and reject writes, and register bits that
 the table does not list read 0. ``FAULT_CLEAR`` and ``INPUT_RESET`` read 0. Register reads return the
 value at the time the read is executed at the parser.
+
+Releases before 1.3 have no ``SORT_MODE``. There a write to ``0x15`` is
+rejected and counted in ``REQUEST_ERRORS``, and a read of it returns 0 at
+once. From release 1.3 the drop timeline answers a read of ``0x15`` as it
+answers ``0x10`` to ``0x17``, so a read-back record that covers ``0x15`` comes
+two cycles later than in release 1.2. With ``SORT_MODE`` bit 0 clear, the
+chip otherwise behaves as release 1.2, cycle for cycle.
 
 Compensation
 ------------
@@ -660,8 +673,12 @@ A slot holds one of: empty, unsorted (class 0 events only), aborted, or a
 sort of class c from set k, together with the earliest and latest phase of
 the events filed in it. The sort key of an event is 0 for class 0 and
 ``(k, c)`` otherwise. Slot n conflicts with the event when it is not empty
-and is either aborted or holds a different key. With W the phase window,
-filing the event into slot s does the following:
+and is either aborted or holds a different key. In single-cell mode
+(``SORT_MODE`` bit 0 set), slot n conflicts with the event whenever it is not
+empty, whatever it holds, so that a charged drop holds exactly one filed
+event. Late events are not filed and abort nothing in either mode. The mode
+that counts is the one in force when the event's filing starts. With W the
+phase window, filing the event into slot s does the following:
 
 * Abort slot s when slot s conflicts, or slot s-1 conflicts and its latest
   phase is at least 32 - W, or slot s+1 conflicts and its earliest phase is
@@ -713,8 +730,13 @@ The outcome wherever two requests meet on one resource:
    * - A configuration write and events, on any register or table
      - The write takes effect between the event before it and the event after
        it in packet order. Writes to ``DROP_DELAY``, ``MAX_DELAY``,
-       ``PHASE_WINDOW``, ``DROP_COUNTER`` and the segment table travel down
-       the pipeline to do so. Writes to shadow sets cannot meet events.
+       ``PHASE_WINDOW``, ``DROP_COUNTER``, ``SORT_MODE`` and the segment table
+       travel down the pipeline to do so. Writes to shadow sets cannot meet
+       events.
+   * - A ``SORT_MODE`` write and slots filed before it
+     - Slots keep what they hold. Only filings of later events use the new
+       mode, so a slot filed twice in purity mode and once more in
+       single-cell mode is aborted by the third filing.
    * - A commit and shadow writes
      - Writes before the commit land in the set that the commit activates.
        Writes after it go to the new shadow, held until that is free.

@@ -78,8 +78,8 @@ Control and in-order writes
 
 ``cfg`` executes the configuration packets that the parser accepts. Writes to
 shadow sets go straight to their units. Writes to the segment table and to
-``DROP_DELAY``, ``MAX_DELAY``, ``PHASE_WINDOW`` and ``DROP_COUNTER`` carry the
-count of events issued before them, and are applied when the unit that holds
+``DROP_DELAY``, ``MAX_DELAY``, ``PHASE_WINDOW``, ``DROP_COUNTER`` and, from
+release 1.3, ``SORT_MODE`` carry the count of events issued before them, and are applied when the unit that holds
 the register has finished that many events. ``xform`` counts events that
 leave its multiplier, ``dropt`` counts events that it has filed or rejected
 (``event_done``). The segment table is written in a cycle in which ``xform``
@@ -87,7 +87,9 @@ does not read it.
 
 ``cfg`` holds up to four ordered writes in a queue, each with its event
 count, and releases the head in the cycle after the matching ``event_done``,
-one write a cycle. Events issue at most once every 32 cycles, so the next
+one write a cycle. Each entry holds the register as the low three bits of its
+address (two bits before release 1.3, which had no ``SORT_MODE``). Events
+issue at most once every 32 cycles, so the next
 filing starts at least 27 cycles after an ``event_done`` and sees every write
 released by it. A fifth ordered write holds the parser until an entry is free.
 
@@ -202,8 +204,8 @@ Front to back
      - ``cfg``
      - ``dropt``
      - Charge table (addresses 0-15, set ``dcfg_set``) and registers
-       ``0x10``-``0x14``, ``0x16`` (``LATE_COUNT``) and ``0x17``
-       (``ABORT_COUNT``)
+       ``0x10``-``0x14``, ``0x15`` (``SORT_MODE``, release 1.3), ``0x16``
+       (``LATE_COUNT``) and ``0x17`` (``ABORT_COUNT``)
    * - ``dcfg_rdata[15:0]``
      - ``dropt``
      - ``cfg``
