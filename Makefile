@@ -190,6 +190,7 @@ early-ecu: $(ECU)/4_place.odb
 
 -include flow/gsc/gsc.mk
 -include flow/gsc/stream.mk
+-include flow/gsc/eco1.mk
 include flow/measure.mk
 include flow/scan_flush.mk
 include flow/board_timing.mk

@@ -26,19 +26,22 @@ $(eval $(call stage_key,gsc,stream,finish))
 .PHONY: stream-gsc
 stream-gsc: $(GSC)/final.gds
 
-# Make the kit's seal ring on the DEF's die
-$(GSC)/sealring.gds: $(GSC)/keys/stream.key $(GSC)/final.odb
-	@mkdir -p $(GSC)/logs
-	read -r x y width height < <(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} \
-	    /^DIEAREA/ {print $$3 / units, $$4 / units, ($$7 - $$3) / units, ($$8 - $$4) / units; exit}' $(GSC)/final.def); \
+# Seal ring, stream and fill of a chip build folder, $(1)
+define chip_stream
+$(1)/sealring.gds: $(1)/keys/stream.key $(1)/final.odb
+	@mkdir -p $(1)/logs
+	read -r x y width height < <(awk '/^UNITS DISTANCE MICRONS/ {units = $$$$4} \
+	    /^DIEAREA/ {print $$$$3 / units, $$$$4 / units, ($$$$7 - $$$$3) / units, ($$$$8 - $$$$4) / units; exit}' $(1)/final.def); \
 	env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(SEALRING_SCRIPT) \
-	    -rd width=$$width -rd height=$$height -rd offset_x=$$x -rd offset_y=$$y -rd output=$@ \
-	    2>&1 | tee $(GSC)/logs/10_sealring.log
+	    -rd width=$$$$width -rd height=$$$$height -rd offset_x=$$$$x -rd offset_y=$$$$y -rd output=$$@ \
+	    2>&1 | tee $(1)/logs/10_sealring.log
 
-$(GSC)/stream.gds: $(GSC)/keys/stream.key $(GSC)/final.odb $(GSC)/sealring.gds
-	env $(gsc_stream_ENV) DEF=$(GSC)/final.def SEALRING_GDS=$(GSC)/sealring.gds GDS=$@ \
-	    $(PYTHON_EXE) flow/gsc/stream.py 2>&1 | tee $(GSC)/logs/10_stream.log
+$(1)/stream.gds: $(1)/keys/stream.key $(1)/final.odb $(1)/sealring.gds
+	env $(gsc_stream_ENV) DEF=$(1)/final.def SEALRING_GDS=$(1)/sealring.gds GDS=$$@ \
+	    $(PYTHON_EXE) flow/gsc/stream.py 2>&1 | tee $(1)/logs/10_stream.log
 
-$(GSC)/final.gds: $(GSC)/keys/stream.key $(GSC)/stream.gds
-	env $(gsc_stream_ENV) STREAM_GDS=$(GSC)/stream.gds GDS=$@ THREADS=$(THREADS) \
-	    $(PYTHON_EXE) flow/gsc/fill.py 2>&1 | tee $(GSC)/logs/10_fill.log
+$(1)/final.gds: $(1)/keys/stream.key $(1)/stream.gds
+	env $(gsc_stream_ENV) STREAM_GDS=$(1)/stream.gds GDS=$$@ THREADS=$(THREADS) \
+	    $(PYTHON_EXE) flow/gsc/fill.py 2>&1 | tee $(1)/logs/10_fill.log
+endef
+$(eval $(call chip_stream,$(GSC)))
