@@ -464,3 +464,121 @@ The interface specification states no duty cycle for ``ev_clk``, so the
 bench keeps 50%. The kill of ``gsc.v:53`` comes from the bench's watchdog,
 because no read-back latency is specified that a check could time. The test
 mode run still drives inputs 2.5 ns after ``clk``, held stable.
+
+Single-cell sort mode (release 1.3)
+-----------------------------------
+
+Release 1.3 adds ``SORT_MODE`` (interface specification, Registers and Drop
+timeline) as the chip's first functional ECO. The change, the interface text
+and the ECO plan were read against the requirements before the layout runs,
+by working concrete cases through the patched RTL, the release bench and a
+replay of the cone step's edits on run 17's final database. Each fault found
+is below with its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-36
+     - The cone step reused a release net wherever 65,536 random patterns
+       gave it the same values as the patched net. Driven with a write and a
+       read of ``0x15`` while the parser executes, 54 of its 169 reused nets
+       were wrong, feeding 178 changed endpoints, among them
+       ``REQUEST_ERRORS``, the fault flop and two parser state bits. The
+       edited chip would still have counted a ``SORT_MODE`` write as an
+       error
+     - high
+     - A pair with equal values is reused only when ABC's combinational
+       check proves it equal, and a near-constant net is never reused. The
+       check dropped 84 of 508 candidates; 1,021 cells are copied where the
+       structural match alone copied 1,833
+     - ``eco_cones.log`` of each ECO build (pairs proved and disproved);
+       sign-off equiv of ``gsc_eco1``
+   * - DR-37
+     - After the edits 62 signal nets were over the kit's fanout limit of 8,
+       up to 42 loads on a release ``nor2_1``, because ABC's netlist is
+       unbuffered and new loads were hung on their driver's own net
+     - high
+     - The function stage hangs a new load on a net of its driver's buffer
+       tree with room first, then buffers and sizes the touched nets with
+       ``repair_design`` and ``repair_timing`` on placement estimates, every
+       other net held. A start cell that repair resizes to another width is
+       given back its master
+     - sign-off electrical of ``gsc_eco1``
+   * - DR-38
+     - Without repair the copied cones came to +0.29 ns on
+       ``g_set[1].count[9]`` and +0.54 ns on the ring SRAM's ``A_MEN`` at
+       placement, against estimates that read 0.5 to 0.65 ns better than
+       sign-off
+     - medium
+     - The function stage repairs setup with the route stage's 0.1 ns
+       margin, and a timing stage repairs setup and hold on the extracted
+       parasitics of the routed ECO chip
+     - sign-off slack of ``gsc_eco1``; its goals of +0.128 ns setup and
+       +0.015 ns hold
+   * - DR-39
+     - With bit 0 clear a read-back record that covers ``0x15`` came two
+       cycles later than in release 1.2 (``+test=registers``: 78,445 ns
+       against 78,465 ns), because the drop timeline now answers it
+     - medium
+     - The interface specification (Registers) states the read timing of
+       ``0x15`` and the write that release 1.2 rejected as the only
+       differences with bit 0 clear. Read-back timing against event records
+       is free
+     - the release bench's pin traces on both RTLs, equal apart from those
+       reads (8 runs identical)
+   * - DR-40
+     - ``SORT_MODE`` was missing from the interface specification's Input
+       rate paragraph and from the GSC specification's ordered writes and
+       dcfg map
+     - low
+     - Named in all three places
+     - reading
+   * - DR-41
+     - "A charged drop holds exactly one event" fails for a late event in
+       the same drop, which is not filed
+     - low
+     - The text says exactly one filed event, and that late events are not
+       filed in either mode
+     - reading
+   * - DR-42
+     - No test set ``SORT_MODE`` before a mid-traffic ``rst_n``
+     - low
+     - ``+test=single_cell`` asserts ``rst_n`` inside a result record in
+       single-cell traffic and reads ``SORT_MODE`` as 0 from a packet whose
+       frame rises at the third ``ev_clk`` edge after the release. A write
+       still queued at the reset is not arranged
+     - ``+test=single_cell``
+   * - DR-43
+     - The plan put the fill back before antenna repair and the timing
+       round, whose diodes and buffers then had no free sites
+     - low
+     - Both ECO stages route and repair antennas with the fill out, and put
+       it back last
+     - the ECO build's placement check; sign-off placement of ``gsc_eco1``
+   * - DR-44
+     - Nothing flushed the ECO chip's chains, and the flush defaults read the
+       release's
+     - low
+     - ``make signoff`` flushes the ECO chip's final netlist with the chain
+       lengths that the function stage writes
+     - ``scan-flush-gsc`` of the ECO chip in ``make signoff``
+   * - DR-45
+     - ``+test=single_cell`` stopped at its sweep of a mode write against a
+       filing and a drop edge (11 of 14 trials filed the first event)
+     - low
+     - The sweep has 24 trials from 3 cycles before the filing to 10 after,
+       in both mode directions, and at least half must file (20 do)
+     - ``+test=single_cell``
+
+The plan counted one new flop. The ordered-write queue must carry ``0x15``
+as well as ``0x10`` to ``0x13``, so each of its four entries gains a third
+address bit, and the ECO adds five flops: ``u_dropt.single_cell`` and bit 2 of
+each entry's register field. Each entry's new bit hangs on its own gated leaf
+and ``single_cell`` on a free-running leaf, each of which stays within the
+fanout limit.

@@ -3,7 +3,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/xcheck
+# XCHECK_SOURCES names a patched copy of the sources (an ECO's) in place of the checkout's
+sources=${XCHECK_SOURCES:-.}
+out=build/xcheck${XCHECK_SOURCES:+_$(basename "$(dirname "$sources")")}
 mkdir -p "$out"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -15,9 +17,9 @@ echo "xcheck: preparing cell models"
 sed -e '/^\s*specify/,/^\s*endspecify/d' "$cells/sg13g2_stdcell.v" > "$out/cells.v"
 
 # Build the chip from the design's own file list
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-echo "xcheck: building"
-iverilog -g2012 -DFUNCTIONAL -o "$out/sim" tb/gsc_xcheck_tb.v $rtl "$out/cells.v" "$cells/sg13g2_udp.v" \
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$sources/design.json")
+echo "xcheck: building from $sources"
+iverilog -g2012 -DFUNCTIONAL -o "$out/sim" "$sources/tb/gsc_xcheck_tb.v" $rtl "$out/cells.v" "$cells/sg13g2_udp.v" \
     "$srams/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
     "$srams/RM_IHPSG13_1P_1024x16_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$pads"
 

@@ -94,15 +94,25 @@ gsc_eco1_stream_TOOL = $(gsc_stream_TOOL)
 $(eval $(call stage_key,gsc_eco1,stream,timing))
 $(eval $(call chip_stream,$(GSC_ECO)))
 
-# Write the sign-off configuration's frozen table from the stage's changes
-eco1-frozen: $(GSC_ECO)/final.odb
-	python3 scripts/eco_frozen.py $(GSC_ECO)/eco_changes.txt $(GSC)/final.odb signoff/gsc_eco1_frozen.toml
+# Write the sign-off configuration's frozen table from the stages' changes
+$(GSC_ECO)/frozen.toml: $(GSC_ECO)/final.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(GSC_ECO)/eco_changes.txt $(GSC)/final.odb $@
 
-.PHONY: eco1-src synth-gsc-eco1 function-gsc-eco1 timing-gsc-eco1 stream-gsc-eco1 eco1-frozen eco1-patch-bad
+# Copy the table for review, or check that the copy is this build's
+eco1-frozen: $(GSC_ECO)/frozen.toml
+	cp $(GSC_ECO)/frozen.toml signoff/gsc_eco1_frozen.toml
+
+eco1-frozen-check: $(GSC_ECO)/frozen.toml
+	@cmp -s $(GSC_ECO)/frozen.toml signoff/gsc_eco1_frozen.toml || \
+	    { diff signoff/gsc_eco1_frozen.toml $(GSC_ECO)/frozen.toml | head -n 20; \
+	    echo "eco1-frozen-check: signoff/gsc_eco1_frozen.toml is not this build's; make eco1-frozen writes it"; exit 1; }
+	@echo "eco1-frozen-check: the committed frozen table is this build's"
+
+.PHONY: eco1-src synth-gsc-eco1 function-gsc-eco1 timing-gsc-eco1 stream-gsc-eco1 eco1-frozen eco1-frozen-check eco1-patch-bad
 synth-gsc-eco1: $(GSC_ECO)/synth.v
 function-gsc-eco1: $(GSC_ECO)/eco_route.odb
 timing-gsc-eco1: $(GSC_ECO)/final.odb
-stream-gsc-eco1: $(GSC_ECO)/final.gds
+stream-gsc-eco1: $(GSC_ECO)/final.gds $(GSC_ECO)/frozen.toml
 
 # Apply a patch whose context this checkout does not have, which the copy
 # step must refuse

@@ -493,6 +493,31 @@ def main():
           f"{len(new_states)} new state cells")
     for name, pin in changed:
         print(f"eco-cones: changed {name}/{pin}")
+
+    # Count the cells of the changed endpoints' cones in both netlists
+    # These bound what the ECO may add and remove (the sign-off goals).
+    def cone_cells(design, ends):
+        seen = set()
+        stack = [ends[key] for key in changed if key in ends]
+        visited = set()
+        while stack:
+            net = stack.pop()
+            if net in visited or net not in design.driver:
+                continue
+            visited.add(net)
+            name, pin = design.driver[net]
+            cell, pins = design.instances[name]
+            if design.kind(cell) not in ("logic", "buffer"):
+                continue
+            seen.add(name)
+            stack.extend(n for p, n in pins.items() if design.direction(cell, p) != "output")
+        return seen
+    patched_cones = cone_cells(patched, patched_mapped)
+    release_cones = cone_cells(release, release_mapped)
+    cone_nets = sum(len(set(design.instances[name][1].values()))
+                    for design, cone in ((patched, patched_cones), (release, release_cones)) for name in cone)
+    print(f"eco-cones: the changed endpoints' cones hold {len(patched_cones)} cells in the patched netlist "
+          f"and {len(release_cones)} in the release netlist, with {cone_nets} pins on nets")
     patched_ends = patched_mapped
 
     # Index the release nets that the database can still give, by hash

@@ -221,8 +221,8 @@ proc cell_centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set place {}
-dict for {name inst} $new_cells {
+# Take the centre of a new cell's neighbours, new ones where placed already
+proc neighbour_centre {name inst with_new} {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -230,39 +230,31 @@ dict for {name inst} $new_cells {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         foreach other [$net getITerms] {
             set neighbour [$other getInst]
-            if {[dict exists $new_cells [$neighbour getName]]} continue
-            lassign [cell_centre $neighbour] x y
+            set other_name [$neighbour getName]
+            if {$other_name eq $name} continue
+            if {[dict exists $::new_cells $other_name]} {
+                if {!$with_new || ![dict exists $::place $other_name]} continue
+                lassign [dict get $::place $other_name] x y
+            } else {
+                lassign [cell_centre $neighbour] x y
+            }
             lappend xs $x
             lappend ys $y
         }
     }
-    if {[llength $xs] > 0} {
-        dict set place $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    }
+    if {[llength $xs] == 0} { return {} }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set place {}
+dict for {name inst} $new_cells {
+    set centre [neighbour_centre $name $inst 0]
+    if {$centre ne ""} { dict set place $name $centre }
 }
 for {set sweep 0} {$sweep < 20} {incr sweep} {
     dict for {name inst} $new_cells {
-        set xs {}
-        set ys {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                set other_name [$neighbour getName]
-                if {$other_name eq $name} continue
-                if {[dict exists $new_cells $other_name]} {
-                    if {![dict exists $place $other_name]} continue
-                    lassign [dict get $place $other_name] x y
-                } else {
-                    lassign [cell_centre $neighbour] x y
-                }
-                lappend xs $x
-                lappend ys $y
-            }
-        }
-        if {[llength $xs] == 0} { error "eco-function: $name connects to nothing placed" }
-        dict set place $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set centre [neighbour_centre $name $inst 1]
+        if {$centre eq ""} { error "eco-function: $name connects to nothing placed" }
+        dict set place $name $centre
     }
 }
 
@@ -483,14 +475,7 @@ foreach name $dead_nets {
     set net [$block findNet $name]
     if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
 }
-set route_args [list -output_drc $build_dir/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas $diode_cell
-    global_connect
-    detailed_route {*}$route_args
-}
-set markers [drt::detailed_route_num_drvs]
+set markers [route_and_repair_antennas $build_dir/eco_route_drc.rpt $diode_cell]
 
 # Put the fill back around the new cells
 # Fill goes in after routing, so that antenna repair finds free sites.

@@ -164,3 +164,16 @@ proc hold_untouched_nets {names} {
         if {![dict exists $open [$net getName]]} { $net setDoNotTouch 1 }
     }
 }
+
+# Route the touched nets in detail and repair their antennas, and give back
+# the router's marker count
+proc route_and_repair_antennas {drc_report diode_cell} {
+    set route_args [list -output_drc $drc_report -verbose 1]
+    detailed_route {*}$route_args
+    for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+        repair_antennas $diode_cell
+        global_connect
+        detailed_route {*}$route_args
+    }
+    return [drt::detailed_route_num_drvs]
+}

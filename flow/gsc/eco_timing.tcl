@@ -29,14 +29,18 @@ proc write_final {} {
     write_verilog $build_dir/$to.v
 }
 
-# Pass the chip on unchanged when nothing fails
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+# Pass the chip on unchanged when it meets the ECO's slack goals
+# The goals hold the ECO chip within 10 ps of release 1.2's sign-off slack
+# (+0.138 ns setup, +0.025 ns hold, run 16).
+set setup_goal 0.128
+set hold_goal 0.015
+if {[sta::worst_slack_cmd max] >= $setup_goal && [sta::worst_slack_cmd min] >= $hold_goal} {
     hold_record $stage {}
     write_final
     file copy -force $build_dir/$from.spef $build_dir/$to.spef
     set report [open $build_dir/$stage.rpt w]
     puts $report "before: $before"
-    puts $report "no violation, passed on unchanged"
+    puts $report "slack goals met, passed on unchanged"
     close $report
     exit
 }
@@ -112,14 +116,7 @@ global_route -end_incremental
 global_connect
 
 # Route them in detail and repair their antennas
-set route_args [list -output_drc $build_dir/${stage}_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas $diode_cell
-    global_connect
-    detailed_route {*}$route_args
-}
-set markers [drt::detailed_route_num_drvs]
+set markers [route_and_repair_antennas $build_dir/${stage}_drc.rpt $diode_cell]
 
 # Put the fill back around the changed cells, after antenna repair
 set new_names {}
