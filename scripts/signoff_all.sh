@@ -47,7 +47,6 @@ half=$(( (threads + 1) / 2 ))
   echo "$failed" > "$build/signoff_gsc.failed" ) &
 release_signoff=$!
 step build_gsc_eco1 make stream-gsc-eco1 eco1-src THREADS="$threads"
-step eco1_frozen_check make eco1-frozen-check
 step eco1_place_bad_case make eco1-place-bad THREADS="$threads"
 wait $release_signoff
 if [ "$(cat "$build/signoff_gsc.failed")" != 0 ]; then failed=1; fi

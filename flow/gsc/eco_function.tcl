@@ -174,7 +174,7 @@ proc live_loads {net} {
 set touched {}
 foreach name [dict keys $left_nets] { dict set touched $name 1 }
 set removed {}
-set freed {}
+set swept {}
 set dead_nets {}
 set queue [dict values $left_nets]
 while {[llength $queue] > 0} {
@@ -200,17 +200,23 @@ while {[llength $queue] > 0} {
         set inst [$iterm getInst]
         if {[[$inst getMaster] getName] eq $diode_cell} {
             lappend removed [list [$inst getName] $diode_cell]
-            odb::dbInst_destroy $inst
+            lappend swept $inst
         }
     }
     lappend removed [list [$driver getName] [[$driver getMaster] getName]]
-    set box [$driver getBBox]
-    lappend freed [list [$box yMin] [$box xMin] [$box xMax]]
-    odb::dbInst_destroy $driver
+    lappend swept $driver
+    foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { $iterm disconnect }
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     dict unset touched [$net getName]
     lappend dead_nets [$net getName]
+}
+foreach inst $swept {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { $iterm disconnect }
+    }
 }
 puts "eco-function: [llength $removed] cells swept"
 
@@ -476,6 +482,17 @@ foreach name $dead_nets {
     if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
 }
 set markers [route_and_repair_antennas $build_dir/eco_route_drc.rpt $diode_cell]
+
+# Take out the swept cells only now
+# They stand unconnected through routing, because repair_antennas crashed on
+# cells destroyed inside the incremental session (run 18's trial, signal 11
+# in setDiodeLoc).
+set freed {}
+foreach inst $swept {
+    set box [$inst getBBox]
+    lappend freed [list [$box yMin] [$box xMin] [$box xMax]]
+    odb::dbInst_destroy $inst
+}
 
 # Put the fill back around the new cells
 # Fill goes in after routing, so that antenna repair finds free sites.
