@@ -388,30 +388,40 @@ Making a change as an ECO
 -------------------------
 
 Once a release is signed off, its databases are frozen, and a later change is
-made on the routed chip rather than by building it again. No change has been
-made this way yet, so the ``eco/`` folder and the ECO sign-off configuration
-below do not exist in this release. The steps are:
+made on the routed chip rather than by building it again. Release 1.3's
+single-cell sort mode is made this way (ECO 1), and a later change follows
+the same steps:
 
-1. Write the change as a script in ``eco/`` (for example
-   ``eco/01_fault_mask.tcl``) that opens ``build/gsc/final.odb``, makes the
-   edit with OpenROAD commands, and writes a database of its own. A timing
-   fix sizes cells, inserts buffers or swaps pins. A functional fix needs the
-   RTL change synthesised first, and the changed registers' fan-in cones
-   copied into the database, because no tool here computes a functional
-   patch. Spare cells, if they are added later, must be created after global
-   placement with their inputs tied.
-2. Route the change as the chip's ECO stage does (``flow/gsc/eco.tcl``):
-   incremental global routing, the wires of every touched net taken up,
-   detailed routing of those nets, antenna repair, and extraction read into
-   each corner with sign-off's capacitance scale. Then fill and stream the
-   chip with ``make finish-gsc stream-gsc`` from the patched database.
-3. Add a make target for the script, so that the patched chip rebuilds from
-   committed files like every other stage.
-4. Sign the patched chip off with a configuration of its own, which includes
-   the chip's limits and adds a ``[frozen]`` table with the released
-   database as its start, the parts that must not change
-   (``keep = ["ports", "pins", "outline", "clock_tree"]``, and ``"logic"``
-   for a timing fix) and the layers that may (for a metal-only change).
-   A removed cell or an added flop must be listed under ``except`` with its
-   reason. For a functional change, ``files.synth`` names the new netlist,
-   so that the equivalence check proves the patch against the new RTL.
+1. Write the RTL, model and bench change as a patch in ``eco/``
+   (``eco/single_cell_mode.patch``). ``make`` copies ``rtl/``, ``model/``
+   and ``tb/`` under ``build/gsc_eco1/src``, applies the patch with no
+   fuzz, and stops when it does not apply. The release's sources and scripts
+   stay as they are, so ``make`` still builds the release chip under
+   ``build/gsc``.
+2. Synthesise the patched copy with the release's own script. That netlist
+   is the ECO configuration's ``files.synth``.
+3. ``flow/gsc/eco_cones.py`` finds the changed endpoints (flop inputs,
+   clock-gate enables, SRAM and tile inputs) by comparing generic netlists
+   of both RTLs before ABC, where unchanged logic keeps its structure. It
+   copies each changed endpoint's cone from the patched netlist and reuses a
+   release net only where it is structurally equal or proved equal by ABC.
+   No tool here computes a functional patch.
+4. ``flow/gsc/eco_function.tcl`` edits the release's final database: it
+   makes the copied cells, reconnects the endpoints, sweeps the release
+   logic that then drives nothing, hangs each new load on the nearest net of
+   its driver's buffer tree (a clock load on a leaf), stitches each new flop
+   into the chain of the nearest flop, buffers and sizes the touched nets,
+   legalizes with every start cell locked, routes the touched nets
+   incrementally, repairs antennas and puts the fill back. It stops when a
+   start cell would move.
+5. ``flow/gsc/eco_timing.tcl`` repairs setup and hold on the extracted
+   parasitics when the chip misses the ECO's slack goals, with the release's
+   nets held, and the release's stream steps make the filled, sealed GDS.
+6. Sign the patched chip off with ``signoff/gsc_eco1.toml``. It includes the
+   chip's limits unchanged, names the patched netlist, RTL and bench, and
+   has a ``[frozen]`` table with the release's final database as its start,
+   keeping ports, pins, pin order, outline, placement and clock tree. The
+   stages list every cell that they removed and every flop that they added,
+   and the table's ``except`` list is written from that list. Its goals
+   bound the cells added and removed and the nets routed again by the
+   cones' size, and keep the slack within 10 ps of the release's.

@@ -54,7 +54,7 @@ step signoff_gsc_eco1 signoff run signoff/gsc_eco1.toml -j "$threads" --out "$bu
 
 # Measure what sign-off does not, on the ECO chip, which is what ships
 eco=(MEASURE=$build/measure_eco1 MEASURE_GSC_RUN=$build/signoff/gsc_eco1 MEASURE_GSC_ODB=$build/gsc_eco1/final.odb
-     MEASURE_GSC_HOLD_CELLS=$build/gsc_eco1/hold_cells "MEASURE_GSC_HOLD_STAGES=cts route eco1 eco2 eco1_time"
+     MEASURE_GSC_HOLD_CELLS=$build/gsc_eco1/hold_cells "MEASURE_GSC_HOLD_STAGES=cts route eco1 eco2 eco1_time eco1_time2"
      SCAN_FLUSH_DIR=$build/scanflush_eco1 SCAN_FLUSH_GSC_NETLIST=$build/gsc_eco1/final.v
      SCAN_FLUSH_GSC_CHAINS=$build/gsc_eco1/scan_chains.txt XCHECK_SOURCES=$build/gsc_eco1/src)
 for target in measure-flat-timing measure-clock measure-hold-area measure-utilization measure-ir \

@@ -65,7 +65,7 @@ $(GSC_ECO)/patched_generic.v: $(GSC_ECO)/keys/synth.key flow/gsc/eco_generic.tcl
 
 # Carry the patched cones into the release's final database
 ECO_LIBERTY = $(call cell_lib,slow) $(gsc_MACRO_LIBS) $(GSC_ECU_VIEWS)/ecu_$(slow_CELLS).lib
-gsc_eco1_function_INPUTS = flow/gsc/eco_function.tcl flow/gsc/eco_cones.py flow/gsc/eco_generic.tcl \
+gsc_eco1_function_INPUTS = flow/gsc/eco_function.tcl flow/gsc/eco_place.tcl flow/gsc/eco_cones.py flow/gsc/eco_generic.tcl \
     $(GSC)/final.odb $(GSC)/synth.v $(GSC)/scan_chains.txt $(gsc_TIMING_INPUTS)
 gsc_eco1_function_ENV = $(gsc_SESSION) RELEASE_DB=$(GSC)/final.odb RELEASE_SYNTH=$(GSC)/synth.v \
     RELEASE_CHAINS=$(GSC)/scan_chains.txt ECO_LIBERTY='$(ECO_LIBERTY)' PYTHON=python3
@@ -83,9 +83,13 @@ gsc_eco1_timing_ENV = $(gsc_SESSION)
 gsc_eco1_timing_TOOL = openroad -version
 $(eval $(call stage_key,gsc_eco1,timing,function))
 
+# The round runs twice, as the release's ECO does: the second repairs on the
+# first one's extraction, and passes the chip on when it meets the goals.
 $(GSC_ECO)/final.odb: $(GSC_ECO)/keys/timing.key $(GSC_ECO)/eco_route.odb
-	env $(gsc_eco1_timing_ENV) GSC_BUILD=$(GSC_ECO) THREADS=$(THREADS) \
-	    $(OPENROAD) -log $(GSC_ECO)/logs/3_timing.log flow/gsc/eco_timing.tcl
+	env $(gsc_eco1_timing_ENV) GSC_BUILD=$(GSC_ECO) THREADS=$(THREADS) ECO_FROM=eco_route ECO_TO=eco_time_1 \
+	    ECO_STAGE=eco1_time $(OPENROAD) -log $(GSC_ECO)/logs/3_timing_1.log flow/gsc/eco_timing.tcl
+	env $(gsc_eco1_timing_ENV) GSC_BUILD=$(GSC_ECO) THREADS=$(THREADS) ECO_FROM=eco_time_1 ECO_TO=final \
+	    ECO_STAGE=eco1_time2 $(OPENROAD) -log $(GSC_ECO)/logs/3_timing.log flow/gsc/eco_timing.tcl
 
 # Seal ring, stream and fill, as the release's
 gsc_eco1_stream_INPUTS = $(gsc_stream_INPUTS)
@@ -96,7 +100,8 @@ $(eval $(call chip_stream,$(GSC_ECO)))
 
 # Write the sign-off configuration's frozen table from the stages' changes
 $(GSC_ECO)/frozen.toml: $(GSC_ECO)/final.odb scripts/eco_frozen.py
-	python3 scripts/eco_frozen.py $(GSC_ECO)/eco_changes.txt $(GSC)/final.odb $@
+	python3 scripts/eco_frozen.py $(GSC)/final.odb $@ $(GSC_ECO)/eco_changes.txt $(GSC_ECO)/eco1_time_changes.txt \
+	    $(GSC_ECO)/eco1_time2_changes.txt
 
 # Copy the table for review, or check that the copy is this build's
 eco1-frozen: $(GSC_ECO)/frozen.toml

@@ -411,12 +411,7 @@ set file [open $build_dir/scan_chains.txt w]
 puts $file [join $chain_lines \n]
 close $file
 
-# Buffer and size the new logic on placement estimates
-# Only the nets that the ECO touched may be buffered. ABC's netlist is
-# unbuffered, so the copied cones come with nets over the fanout limit, and
-# their paths are repaired for setup with the routing stage's margin. Pin
-# swaps and clones are left out, because they connect cells to held nets
-# (ODB-0373).
+# Legalize the new cells with every start cell locked
 dict for {name inst} $new_cells {
     lassign [dict get $place $name] x y
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -426,6 +421,24 @@ dict for {name inst} $new_cells {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
     }
 }
+set displacement [setting_from_env ECO_MAX_DISPLACEMENT $max_displacement]
+legalize_new $start_cells $displacement
+set far 0
+dict for {name inst} $new_cells {
+    lassign [dict get $place $name] x y
+    lassign [$inst getLocation] px py
+    set distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+    if {$distance > $far} { set far $distance }
+}
+puts "eco-function: new cells legalized, the farthest [format %.1f $far] um from its wanted place"
+
+# Buffer and size the new logic on placement estimates, then legalize again
+# Only the nets that the ECO touched may be buffered. ABC's netlist is
+# unbuffered, so the copied cones come with nets over the fanout limit, and
+# their paths are repaired for setup with the routing stage's margin on the
+# legal places, since legalization moved cells up to 296 um in trial E6. Pin
+# swaps and clones are left out, because they connect cells to held nets
+# (ODB-0373).
 foreach net [$block getNets] {
     if {![dict exists $touched [$net getName]]} { $net setDoNotTouch 1 }
 }
@@ -441,17 +454,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]]} { lappend added_names [$inst getName] }
 }
 puts "eco-function: [expr {[llength $added_names] - [dict size $new_cells]}] cells added by repair"
-
-# Legalize the new cells with every start cell locked
-legalize_new $start_cells [setting_from_env ECO_MAX_DISPLACEMENT $max_displacement]
-set far 0
-dict for {name inst} $new_cells {
-    lassign [dict get $place $name] x y
-    lassign [$inst getLocation] px py
-    set distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
-    if {$distance > $far} { set far $distance }
-}
-puts "eco-function: new cells legalized, the farthest [format %.1f $far] um from its wanted place"
+legalize_new $start_cells $displacement
 
 write_db $build_dir/eco_placed.odb
 
@@ -497,10 +500,16 @@ foreach inst $swept {
 # Put the fill back around the new cells
 # Fill goes in after routing, so that antenna repair finds free sites.
 set new_names {}
+set resized {}
 foreach inst [$block getInsts] {
-    if {![dict exists $start_cells [$inst getName]]} { lappend new_names [$inst getName] }
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        lappend new_names $name
+    } elseif {[[$inst getMaster] getName] ne [lindex [dict get $start_cells $name] 0]} {
+        lappend resized $name
+    }
 }
-lassign [put_back_fill $fillers $new_names $freed $fill_cells ${eco_prefix}_fill $site_width] dropped filled
+lassign [put_back_fill $fillers [concat $new_names $resized] $freed $fill_cells ${eco_prefix}_fill $site_width] dropped filled
 global_connect
 check_placement -verbose
 puts "eco-function: [expr {[llength $fillers] - [llength $dropped]}] fillers put back, [llength $dropped] covered by new cells, $filled new fillers in the gaps"

@@ -129,18 +129,47 @@ proc put_back_fill {fillers new_names freed fill_cells prefix site_width} {
     return [list $dropped $filled]
 }
 
-# Give back the start cells that repair resized to another width
-# Repair may size any driver on a failing path, but a start cell that grows
-# would push its locked neighbours. A resize within the same width stays.
+# Give back the start cells that repair resized into a neighbour
+# Repair may size any driver on a failing path. A start cell keeps its
+# place, so a new size stays when the cell, grown from its lower left
+# corner, overlaps no other cell and stays in its row, which the free sites
+# of the fill that is out often allow. Otherwise the cell gets its old
+# master back.
 proc revert_resized {start} {
+    set block [ord::get_db_block]
+    set first_row [lindex [$block getRows] 0]
+    set row_pitch [[$first_row getSite] getHeight]
+    set row_base [[$first_row getBBox] yMin]
+    set row_ends {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {![dict exists $row_ends [$box yMin]] || [$box xMax] > [dict get $row_ends [$box yMin]]} {
+            dict set row_ends [$box yMin] [$box xMax]
+        }
+    }
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set y [expr {$row_base + (([$box yMin] - $row_base) / $row_pitch) * $row_pitch}]
+        for {} {$y < [$box yMax]} {incr y $row_pitch} {
+            dict lappend rows $y [list [$box xMin] [$box xMax] [$inst getName]]
+        }
+    }
     set kept 0
     set reverted 0
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $start $name]} continue
         set was [lindex [dict get $start $name] 0]
         if {[[$inst getMaster] getName] eq $was} continue
-        if {[[$inst getMaster] getWidth] == [[master_of $was] getWidth]} {
+        set box [$inst getBBox]
+        set clear [expr {[dict exists $row_ends [$box yMin]] && [$box xMax] <= [dict get $row_ends [$box yMin]]}]
+        foreach span [dict get $rows [$box yMin]] {
+            lassign $span x_min x_max other
+            if {$other ne $name && $x_min < [$box xMax] && $x_max > [$box xMin]} { set clear 0 }
+        }
+        if {$clear} {
             incr kept
         } else {
             $inst swapMaster [master_of $was]

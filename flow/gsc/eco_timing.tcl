@@ -36,6 +36,9 @@ set setup_goal 0.128
 set hold_goal 0.015
 if {[sta::worst_slack_cmd max] >= $setup_goal && [sta::worst_slack_cmd min] >= $hold_goal} {
     hold_record $stage {}
+    set file [open $build_dir/${stage}_changes.txt w]
+    puts $file "# the timing round changed nothing"
+    close $file
     write_final
     file copy -force $build_dir/$from.spef $build_dir/$to.spef
     set report [open $build_dir/$stage.rpt w]
@@ -49,12 +52,15 @@ if {[sta::worst_slack_cmd max] >= $setup_goal && [sta::worst_slack_cmd min] >= $
 # The release's cells stay where they are, and repair buffers only the nets
 # of added cells.
 set added {}
-set file [open $build_dir/eco_changes.txt]
-while {[gets $file line] >= 0} {
-    set fields [split $line " "]
-    if {[lindex $fields 0] in {added flop}} { dict set added [lindex $fields 1] 1 }
+foreach path [glob $build_dir/*_changes.txt] {
+    if {[file tail $path] eq "${stage}_changes.txt"} continue
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        set fields [split $line " "]
+        if {[lindex $fields 0] in {added flop}} { dict set added [lindex $fields 1] 1 }
+    }
+    close $file
 }
-close $file
 set start {}
 set frozen {}
 foreach inst [$block getInsts] {
@@ -118,16 +124,32 @@ global_connect
 # Route them in detail and repair their antennas
 set markers [route_and_repair_antennas $build_dir/${stage}_drc.rpt $diode_cell]
 
-# Put the fill back around the changed cells, after antenna repair
+# Put the fill back around the cells that are new, resized or moved, after
+# antenna repair
 set new_names {}
+set covering {}
+set freed {}
 foreach inst [$block getInsts] {
-    if {![dict exists $start [$inst getName]]} { lappend new_names [$inst getName] }
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+        lappend new_names $name
+        lappend covering $name
+        continue
+    }
+    lassign [dict get $start $name] master x y
+    if {[list $master $x $y] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    lappend covering $name
+    if {[list $x $y] ne [$inst getLocation]} {
+        lappend freed [list $y $x [expr {$x + [[master_of $master] getWidth]}]]
+    }
 }
-lassign [put_back_fill $fillers [concat $new_names $changed] {} $fill_cells ${stage}_fill $site_width] dropped filled
+lassign [put_back_fill $fillers $covering $freed $fill_cells ${stage}_fill $site_width] dropped filled
 global_connect
 check_placement -verbose
-set file [open $build_dir/eco_changes.txt a]
+set file [open $build_dir/${stage}_changes.txt w]
+puts $file "# filler: fillers under the cells that the timing round added or resized"
 foreach name $dropped { puts $file "filler $name" }
+puts $file "# added: cells that the timing round added"
 foreach name $new_names { puts $file "added $name [[[$block findInst $name] getMaster] getName]" }
 close $file
 write_final

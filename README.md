@@ -188,7 +188,10 @@ change that moves their figures; commit `runs/signoff.csv` afterwards.
 | --- | --- |
 | `make synth-ecu` ... `make finish-ecu views-ecu` | tile netlist, databases `build/ecu/N_stage.odb`, `6_final.gds`, LEF and Liberty per corner from the routed tile |
 | `make synth-gsc` ... `make finish-gsc` | chip netlist and databases `build/gsc/N_stage.odb`, `final.odb` |
-| `make stream-gsc` | chip GDS with seal ring and fill, `build/gsc/final.gds` |
+| `make stream-gsc` | release chip GDS with seal ring and fill, `build/gsc/final.gds` |
+| `make eco1-src synth-gsc-eco1` | the sources patched by `eco/single_cell_mode.patch` under `build/gsc_eco1/src`, and their netlist |
+| `make function-gsc-eco1 timing-gsc-eco1 stream-gsc-eco1` | ECO 1 on the release's final database: `build/gsc_eco1/eco_route.odb`, `final.odb`, `final.gds` and the frozen table |
+| `make eco1-patch-bad eco1-cones-bad eco1-place-bad` | the ECO's bad cases: a stale patch, a patch that removes flops, cones without room to place |
 | `make check-gsc` | floorplan and scan targets of both placed levels |
 | `make scan-flush-ecu scan-flush-gsc` | scan shift simulation of every chain |
 | `make measure-flat-timing measure-clock` | flat timing and clock report across both levels, one STA session per mode and corner |
