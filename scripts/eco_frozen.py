@@ -11,7 +11,7 @@ changes_paths = sys.argv[3:]
 # Read the stage's list
 # The frozen check counts neither fill nor antenna diodes as placed cells, and
 # fails on a listed name that matches no change, so those stay off the list.
-groups = {"removed": [], "flop": []}
+groups = {"removed": [], "moved": [], "flop": []}
 for changes_path in changes_paths:
     with open(changes_path) as file:
         for line in file:
@@ -38,15 +38,19 @@ lines = [
     f'start = "{start}"',
     'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
     'reason = "ECO 1 puts the patched cones into free sites of the released chip: the listed gates and buffers '
-    'of the release drove nothing once the patched cones replaced them and were swept, and the listed flops are '
-    'new sinks on leaves of the existing clock tree"',
+    'of the release drove nothing once the patched cones replaced them and were swept, the listed cells were '
+    'resized by setup repair and moved a few sites to fit, and the listed flops are new sinks on leaves of the '
+    'existing clock tree"',
     "except = [",
     f"    # {len(groups['flop'])} new flops",
 ]
 lines += [f"    {quote(name)}," for name in groups["flop"]]
 lines.append(f"    # {len(groups['removed'])} release cells swept")
 lines += [f"    {quote(name)}," for name in groups["removed"]]
+lines.append(f"    # {len(groups['moved'])} release cells that repair resized and legalization moved to fit")
+lines += [f"    {quote(name)}," for name in groups["moved"]]
 lines.append("]")
 with open(out_path, "w") as file:
     file.write("\n".join(lines) + "\n")
-print(f"eco-frozen: {len(groups['flop'])} flops and {len(groups['removed'])} swept cells listed in {out_path}")
+print(f"eco-frozen: {len(groups['flop'])} flops, {len(groups['removed'])} swept cells and {len(groups['moved'])} "
+      f"moved cells listed in {out_path}")

@@ -447,14 +447,13 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 foreach net [$block getNets] { $net setDoNotTouch 0 }
-lassign [revert_resized $start_cells] kept reverted
-puts "eco-function: $kept start cells resized in place, $reverted resizes taken back"
 set added_names {}
 foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]]} { lappend added_names [$inst getName] }
 }
 puts "eco-function: [expr {[llength $added_names] - [dict size $new_cells]}] cells added by repair"
-legalize_new $start_cells $displacement
+set displaced [legalize_new $start_cells $displacement]
+puts "eco-function: [llength $displaced] resized start cells moved to fit"
 
 write_db $build_dir/eco_placed.odb
 
@@ -509,6 +508,10 @@ foreach inst [$block getInsts] {
         lappend resized $name
     }
 }
+foreach name $displaced {
+    lassign [dict get $start_cells $name] master x y
+    lappend freed [list $y $x [expr {$x + [[master_of $master] getWidth]}]]
+}
 lassign [put_back_fill $fillers [concat $new_names $resized] $freed $fill_cells ${eco_prefix}_fill $site_width] dropped filled
 global_connect
 check_placement -verbose
@@ -519,6 +522,8 @@ set file [open $build_dir/eco_changes.txt w]
 puts $file "# removed: cells of the release that the ECO took out, and the fillers under new cells"
 foreach item $removed { puts $file "removed [join $item { }]" }
 foreach name $dropped { puts $file "filler $name" }
+puts $file "# moved: start cells that repair resized and legalization moved to fit"
+foreach name $displaced { puts $file "moved $name" }
 puts $file "# flop: flops that the ECO added"
 foreach name $new_flops { puts $file "flop $name" }
 puts $file "# added: other cells that the ECO added"

@@ -18,24 +18,39 @@ proc take_out_fill {fill_cells} {
     return $fillers
 }
 
-# Legalize every cell that the dictionary start does not name, with the
-# start cells locked, and stop if a start cell moved
+# Legalize every cell that the dictionary start does not name, and every
+# start cell that repair resized, with the other start cells locked
+# A resized start cell may need to move a site or two: DPL takes a cell
+# grown in place as out of its row (DPL-0004). Gives back the start cells
+# that moved, and stops if any other start cell moved.
 proc legalize_new {start max_displacement} {
     set block [ord::get_db_block]
+    set resized {}
     foreach inst [$block getInsts] {
-        if {[dict exists $start [$inst getName]]} { $inst setPlacementStatus LOCKED }
+        set name [$inst getName]
+        if {![dict exists $start $name]} continue
+        if {[[$inst getMaster] getName] ne [lindex [dict get $start $name] 0]} {
+            dict set resized $name 1
+        } else {
+            $inst setPlacementStatus LOCKED
+        }
     }
     set_placement_padding -global -left 1 -right 1
     detailed_placement -max_displacement $max_displacement
     set_placement_padding -global -left 0 -right 0
-    set moved 0
+    set moved {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $start $name]} continue
         $inst setPlacementStatus [lindex [dict get $start $name] 3]
-        if {[lrange [dict get $start $name] 1 2] ne [$inst getLocation]} { incr moved }
+        if {[lrange [dict get $start $name] 1 2] ne [$inst getLocation]} { lappend moved $name }
     }
-    if {$moved > 0} { error "eco: legalization moved $moved start cells" }
+    set stray {}
+    foreach name $moved {
+        if {![dict exists $resized $name]} { lappend stray $name }
+    }
+    if {[llength $stray] > 0} { error "eco: legalization moved [llength $stray] start cells, [lindex $stray 0] first" }
+    return $moved
 }
 
 # Put back every filler that no new cell covers, under its own name, and fill
@@ -127,56 +142,6 @@ proc put_back_fill {fillers new_names freed fill_cells prefix site_width} {
         }
     }
     return [list $dropped $filled]
-}
-
-# Give back the start cells that repair resized into a neighbour
-# Repair may size any driver on a failing path. A start cell keeps its
-# place, so a new size stays when the cell, grown from its lower left
-# corner, overlaps no other cell and stays in its row, which the free sites
-# of the fill that is out often allow. Otherwise the cell gets its old
-# master back.
-proc revert_resized {start} {
-    set block [ord::get_db_block]
-    set first_row [lindex [$block getRows] 0]
-    set row_pitch [[$first_row getSite] getHeight]
-    set row_base [[$first_row getBBox] yMin]
-    set row_ends {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {![dict exists $row_ends [$box yMin]] || [$box xMax] > [dict get $row_ends [$box yMin]]} {
-            dict set row_ends [$box yMin] [$box xMax]
-        }
-    }
-    set rows {}
-    foreach inst [$block getInsts] {
-        if {![$inst isPlaced]} continue
-        set box [$inst getBBox]
-        set y [expr {$row_base + (([$box yMin] - $row_base) / $row_pitch) * $row_pitch}]
-        for {} {$y < [$box yMax]} {incr y $row_pitch} {
-            dict lappend rows $y [list [$box xMin] [$box xMax] [$inst getName]]
-        }
-    }
-    set kept 0
-    set reverted 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $start $name]} continue
-        set was [lindex [dict get $start $name] 0]
-        if {[[$inst getMaster] getName] eq $was} continue
-        set box [$inst getBBox]
-        set clear [expr {[dict exists $row_ends [$box yMin]] && [$box xMax] <= [dict get $row_ends [$box yMin]]}]
-        foreach span [dict get $rows [$box yMin]] {
-            lassign $span x_min x_max other
-            if {$other ne $name && $x_min < [$box xMax] && $x_max > [$box xMin]} { set clear 0 }
-        }
-        if {$clear} {
-            incr kept
-        } else {
-            $inst swapMaster [master_of $was]
-            incr reverted
-        }
-    }
-    return [list $kept $reverted]
 }
 
 # Keep repair off the nets that no cell of the list touches

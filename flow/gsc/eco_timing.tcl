@@ -81,8 +81,6 @@ hold_untouched_nets [dict keys $added]
 repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 hold_record $stage {repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
 foreach net [$block getNets] { $net setDoNotTouch 0 }
-lassign [revert_resized $frozen] kept reverted
-puts "eco-timing: $kept release cells resized in place, $reverted resizes taken back"
 
 # Legalize what changed, with the release's cells locked
 set changed {}
@@ -94,8 +92,8 @@ set new_names {}
 foreach inst [$block getInsts] {
     if {![dict exists $start [$inst getName]]} { lappend new_names [$inst getName] }
 }
-legalize_new $frozen $max_displacement
-puts "eco-timing: [llength $new_names] cells added, [llength $changed] resized"
+set displaced [legalize_new $frozen $max_displacement]
+puts "eco-timing: [llength $new_names] cells added, [llength $changed] resized, [llength $displaced] release cells moved to fit"
 
 # Take up the wires of every net whose pins were added, resized or moved
 set touched {}
@@ -149,6 +147,8 @@ check_placement -verbose
 set file [open $build_dir/${stage}_changes.txt w]
 puts $file "# filler: fillers under the cells that the timing round added or resized"
 foreach name $dropped { puts $file "filler $name" }
+puts $file "# moved: release cells that repair resized and legalization moved to fit"
+foreach name $displaced { puts $file "moved $name" }
 puts $file "# added: cells that the timing round added"
 foreach name $new_names { puts $file "added $name [[[$block findInst $name] getMaster] getName]" }
 close $file
