@@ -141,14 +141,14 @@ eco1-cones-bad: $(GSC_ECO)/synth.v $(GSC_ECO)/release_generic.v $(GSC_ECO)/patch
 	@grep "removes state cells" $(GSC_ECO)/logs/cones_bad.log
 	@echo "eco1-cones-bad: the cone step refused the removed flops, as it must"
 
-# Run the stage with a legalization reach of one site, in which the cones
+# Run the stage with a legalization reach of 1 um, in which the cones
 # cannot be placed, and pass only when it stops there
 eco1-place-bad: $(GSC_ECO)/synth.v $(GSC_ECO)/release_generic.v $(GSC_ECO)/patched_generic.v $(GSC)/final.odb
 	@mkdir -p $(GSC_ECO)/place_bad/logs
 	@cp $(GSC_ECO)/synth.v $(GSC_ECO)/release_generic.v $(GSC_ECO)/patched_generic.v $(GSC_ECO)/place_bad/
-	@if env $(gsc_eco1_function_ENV) GSC_BUILD=$(GSC_ECO)/place_bad ECO_MAX_DISPLACEMENT='0.5 0.5' THREADS=$(THREADS) \
+	@if env $(gsc_eco1_function_ENV) GSC_BUILD=$(GSC_ECO)/place_bad ECO_MAX_DISPLACEMENT='1 1' THREADS=$(THREADS) \
 	    $(OPENROAD) -log $(GSC_ECO)/place_bad/logs/2_function.log flow/gsc/eco_function.tcl > /dev/null 2>&1; then \
-	    echo "eco1-place-bad: the stage placed the cones within half a micron"; exit 1; fi
+	    echo "eco1-place-bad: the stage placed the cones within a micron"; exit 1; fi
 	@grep -q "DPL-\|legalization moved" $(GSC_ECO)/place_bad/logs/2_function.log || \
 	    { tail -n 20 $(GSC_ECO)/place_bad/logs/2_function.log; echo "eco1-place-bad: the stage failed, but not in legalization"; exit 1; }
 	@grep "DPL-\|legalization moved" $(GSC_ECO)/place_bad/logs/2_function.log | tail -n 3

@@ -29,12 +29,13 @@ proc write_final {} {
     write_verilog $build_dir/$to.v
 }
 
-# Pass the chip on unchanged when it meets the ECO's slack goals
+# Pass the chip on unchanged, when asked, if it meets the ECO's slack goals
 # The goals hold the ECO chip within 10 ps of release 1.2's sign-off slack
-# (+0.138 ns setup, +0.025 ns hold, run 16).
+# (+0.138 ns setup, +0.025 ns hold, run 16). The slack alone cannot tell
+# that the shift mode's fanout is met, so by default the round repairs.
 set setup_goal 0.128
 set hold_goal 0.015
-if {[sta::worst_slack_cmd max] >= $setup_goal && [sta::worst_slack_cmd min] >= $hold_goal} {
+if {[setting_from_env ECO_PASS_ON 0] && [sta::worst_slack_cmd max] >= $setup_goal && [sta::worst_slack_cmd min] >= $hold_goal} {
     hold_record $stage {}
     set file [open $build_dir/${stage}_changes.txt w]
     puts $file "# the timing round changed nothing"
@@ -80,6 +81,11 @@ global_route -start_incremental
 hold_untouched_nets [dict keys $added]
 repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 hold_record $stage {repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
+
+# Repair fanout and slew in the shift mode too
+# The functional mode holds scan_en constant, so its repair left two
+# scan-enable nets with 10 loads, where the new flops joined (run 18).
+in_mode shift { repair_design }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 
 # Legalize what changed, with the release's cells locked
