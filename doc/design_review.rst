@@ -507,8 +507,8 @@ is below with its fix.
      - The function stage hangs a new load on a net of its driver's buffer
        tree with room first, then buffers and sizes the touched nets with
        ``repair_design`` and ``repair_timing`` on placement estimates, every
-       other net held. A start cell that repair resizes to another width is
-       given back its master
+       other net held. A start cell that repair resizes is legalized with
+       the new cells, and the frozen table lists it when it moved
      - sign-off electrical of ``gsc_eco1``
    * - DR-38
      - Without repair the copied cones came to +0.29 ns on
@@ -516,9 +516,13 @@ is below with its fix.
        placement, against estimates that read 0.5 to 0.65 ns better than
        sign-off
      - medium
-     - The function stage repairs setup with the route stage's 0.1 ns
-       margin, and a timing stage repairs setup and hold on the extracted
-       parasitics of the routed ECO chip
+     - The function stage legalizes the new cells first and then repairs
+       setup on their legal places with the route stage's 0.1 ns margin
+       (repaired at the wanted places, trial E6 routed to -0.797 ns after
+       legalization moved cells up to 296 um). A timing stage repairs setup
+       and hold on the extracted parasitics of the routed ECO chip, twice
+       as the release's ECO does (trial E8 on E6's chip: -0.797 ns to
+       +0.133 ns, 18 cells resized, 7 of the release's moved a few sites)
      - sign-off slack of ``gsc_eco1``; its goals of +0.128 ns setup and
        +0.015 ns hold
    * - DR-39

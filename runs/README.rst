@@ -196,11 +196,24 @@ figure. The records beside this table give cause and fix.
      - 0 (sign-off drc), 0 (router)
      - 491,940
 
+   * - 18
+     - ``ecu``, ``gsc``, ``gsc_eco1``
+     - clean ``make signoff`` of release 1.3 (ECO 1, single-cell sort
+       mode): tile and release chip PASS with ``--release``; ECO chip 29
+       checks pass, fanout fails on two scan-enable nets in shift
+     - +0.134 (ECO chip, sign-off)
+     - 0.000
+     - 0.020 fast (ECO chip, sign-off)
+     - 0
+     - 0 (sign-off drc), 0 (router)
+     - 496,500
+
 Records: ``r01_first_synthesis.rst``, ``r02_tile_height.rst``,
 ``r03_chip_placement.rst``, ``r04_bench_latency.rst``,
 ``r05_chip_congestion.rst``, ``r06_tile_route.rst``, ``r07_tile_scan.rst``,
 ``r08_chip_scan_and_tree.rst``, ``r09_chip_route.rst``,
 ``r10_chip_closure.rst`` (runs 10 and 11), ``r12_clock_budget.rst`` (runs
 12 and 13 with their trials), ``r14_release.rst`` (runs 14 and 15 with
-their trials), ``r16_release12.rst`` (runs 16 and 17, release 1.2). Short excerpts of the sign-off
+their trials), ``r16_release12.rst`` (runs 16 and 17, release 1.2), ``r18_release13.rst``
+(run 18 and its trials, release 1.3). Short excerpts of the sign-off
 reports are in ``excerpts/``.

@@ -9,6 +9,11 @@ RTL and scripts are those of release 1.2, ``make`` still builds the release
 chip, and the patch in ``eco/`` is carried into the release's final
 database by the ECO stages. Run 18 is one ``make signoff THREADS=8
 RECORD_ECO=1`` from an empty folder in a clean clone of commit ``9d8ba4d``.
+While it built the tile and the release chip, the trials below changed the
+ECO stages, and the clone's ECO files (``flow/``, ``signoff/``,
+``scripts/eco_frozen.py``) were moved to commit ``bec3b52`` before its ECO
+step began. The release stages' files are the same in both commits, and
+the running ``scripts/signoff_all.sh`` stayed at ``9d8ba4d``.
 
 The patch
 ---------
@@ -111,3 +116,157 @@ the same release chip. What failed there shaped the stages.
      - 12 antenna violations, then ``repair_antennas`` crashed in
        ``setDiodeLoc`` (signal 11) on cells destroyed inside the session
      - Swept cells stay in place, unconnected, until routing ends
+   * - E6
+     - Repair at the cells' wanted places, then legalization, routing and
+       antenna repair (run 16's chip)
+     - Legalization moved cells up to 296 um, and the routed chip read
+       -0.797 ns at slow (``order_head[0]`` to ``dcfg_rdata[1]``, through a
+       release ``a22oi_1`` that drove 0.091 pF to a moved copy)
+     - Legalize first, repair on the legal places, legalize again
+   * - E7
+     - Timing round on E6's chip, width-changing resizes of release cells
+       kept where the grown cell overlaps nothing
+     - ``DPL-0004``: DPL takes a cell grown in place as out of its row
+     - A resized start cell is legalized with the new cells and listed as
+       moved
+   * - E8
+     - Timing round on E6's chip with that rule
+     - -0.797 ns to +0.133 ns at slow, hold +0.020 ns at fast, 18 cells
+       resized, 7 release cells moved a few sites, 102 nets routed again,
+       0 markers. Sign-off's frozen check passed 7 of 7 items on it, with
+       925 listed changes, and its placement check 3 of 3
+     - none
+
+Run 18
+------
+
+The tile and the release chip rebuilt unchanged: ``7_route.odb``,
+``8_eco.odb`` and ``final.odb`` have the sizes of run 17's, and the chip's
+sign-off figures equal run 16's recorded ones (record 20 of 20).
+
+.. code-block:: text
+
+   build_ecu              pass     458 s
+   build_gsc              pass    3909 s
+   signoff_ecu            pass     346 s  SIGNOFF PASS
+   signoff_gsc            pass    3277 s  SIGNOFF PASS
+   build_gsc_eco1         pass    4309 s
+   eco1_place_bad_case    FAIL      52 s
+   signoff_gsc_eco1       FAIL    2499 s  SIGNOFF FAIL
+   measure-flat-timing    pass      86 s
+   measure-clock          pass     108 s
+   measure-hold-area      pass       5 s
+   measure-utilization    pass       5 s
+   measure-ir             pass       3 s
+   measure-current        pass      28 s
+   measure-pinout         pass       5 s
+   scan-flush-ecu         pass       9 s
+   scan-flush-gsc         pass     196 s
+   xcheck                 pass       3 s
+
+The whole run took 3 h 20 min, beside a CI trial and the ECO trials. The own
+measurements ran on the ECO chip. ``signoff run --release`` then passed on
+the same build for the tile (28 checks, 17 min) and the release chip (30
+checks, 31 min).
+
+The ECO stages on the release's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Cone step
+     - 369 changed endpoints; their cones hold 2,647 cells patched and
+       2,667 in the release; 226 nets reused by structure, 197 by proved
+       signature (84 pairs disproved); 1,021 cells copied, 5 flops added
+   * - Function stage
+     - 923 release cells swept; 1,623 new loads, 402 of them moved to a
+       nearer net of their tree; 200 cells added by repair, 8 resized
+       release cells moved to fit; new cells at most 285 um from their
+       wanted places; 2,309 nets routed, three antenna rounds, 0 router
+       markers; -0.504 ns at slow (flow's extraction); 2,357 s
+   * - Timing round 1
+     - -0.504 ns to +0.134 ns at slow, hold +0.020 ns fast; 2 cells added,
+       11 resized, 7 release cells moved; 143 nets routed again; 1,026 s
+   * - Timing round 2
+     - no change of cells, 2 nets routed again
+   * - Scan
+     - chains of 1,829, 1,830, 1,833 and 1,828 flops (0.27% apart)
+
+Sign-off of ``gsc_eco1`` passed 29 checks and failed electrical: in the
+shift mode ``place8701/X`` and ``place8770/X``, two buffers of the
+scan-enable tree, drive 10 loads against the kit's 8. Each took the
+scan-enable pin of new flops that the function stage stitched ahead of
+their nearest flop. The functional mode holds ``scan_en`` constant, and
+the stages' repair ran in that mode, so it never saw these nets. The frozen
+check passed 7 of 7 items with its listed exceptions, the goals 11 of 11,
+equivalence with the patched netlist 6 of 6, rtl 7 of 7, gate simulation 24
+of 24, DRC 3 of 3 and LVS 25 of 25. The record was written (23 figures),
+not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.2 chip (run 18)
+     - ECO chip (run 18)
+   * - Setup, func, slow
+     - +0.138 ns
+     - +0.134 ns
+   * - Setup, shift, slow
+     - +4.548 ns
+     - +4.390 ns
+   * - Hold, func, fast
+     - +0.025 ns
+     - +0.020 ns
+   * - Hold, func, slow
+     - +0.053 ns
+     - +0.047 ns
+   * - Hold, shift, slow
+     - +0.120 ns
+     - +0.109 ns
+   * - Power (workload, typical)
+     - 67.81 mW
+     - 67.92 mW
+   * - Cell area
+     - 491,940 um2
+     - 496,500 um2
+   * - Placed cells
+     - 22,763
+     - 23,092
+   * - Wire length
+     - 1,739,427 um
+     - 1,900,674 um
+   * - Clock skew (sign-off)
+     - 0.472 ns
+     - 0.499 ns
+   * - Static IR drop
+     - 0.555%
+     - 0.556%
+   * - Cells added, removed, resized, moved
+     - 
+     - 1,230, 918, 20, 15
+   * - Nets routed again
+     - 
+     - 3,984
+
+The own measurements on the ECO chip all passed: flat timing 42 of 42 in
+each mode and corner; flops' clock skew at slow 0.502 ns func and 0.522 ns
+shift (release 1.2: 0.487 and 0.494 ns), insertion at most 2.784 ns; SRAM
+skew 0.220 ns; hold cells 0.60% (184 cells; 10 in the release's ECO round 1
+records and none in the ECO's own rounds); the die against its sizing rule;
+IR drop 0.48% in the tiles; current density 44 of 44; pinout 222 items;
+scan flush 4 of 4 chains at the new lengths; and the four-state check on
+the patched sources.
+
+The goals bound cells added by 3,660, cells removed by 3,683 and nets
+routed again by 19,847 (derived in ``signoff/gsc_eco1.toml`` from the
+cones' sizes), and hold the slack within 10 ps of release 1.2's: setup
++0.134 ns against +0.128 ns, hold +0.020 ns against +0.015 ns.
+
+The place bad case did not fail as it must: the stage ran on with a reach
+of 0.5 um, which ``detailed_placement`` refuses as not an integer
+(``STA-0574``), and run at 1 um afterwards DPL used its default reach of 500
+sites and 100 rows and placed every cell. The case is a listed miss until it
+denies the cones room in another way.

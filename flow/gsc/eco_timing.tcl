@@ -85,6 +85,9 @@ hold_record $stage {repair_timing -hold -hold_margin $hold_margin -skip_buffer_r
 # Repair fanout and slew in the shift mode too
 # The functional mode holds scan_en constant, so its repair left two
 # scan-enable nets with 10 loads, where the new flops joined (run 18).
+# repair_design cannot use the incremental global routes (RSZ-0074), so
+# it works on placement estimates, and the round is timed again once routed.
+estimate_parasitics -placement
 in_mode shift { repair_design }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 

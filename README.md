@@ -17,46 +17,35 @@ The picture is the routed chip of run 16 (`scripts/layout_picture.tcl`, as
 
 ## Status
 
-Both levels are signed off, and every one of the project's own
-measurements passes. Run 16 built release 1.2 from an empty folder with one
-`make signoff THREADS=8` in a clean clone of commit `645f388`. The tile gave
-SIGNOFF PASS (28 checks). The chip passed 29 checks and failed only its
-record: setup slack 0.138 ns against run 14's recorded 0.525 ns, outside 2%
-of the period, after the tile's per-corner views moved the chip's placement
-and repair. Commit `88fdb85` records run 16's slack figures (`signoff run
---only slack,record --record`), and `signoff run --release` then passed at
-both levels on run 16's build: 28 checks at the tile (record 19 of 19) and
-30 at the chip (record 20 of 20), `runs/excerpts/release_run16.txt`.
-Run 17 then built the release commit `88fdb85` with one `make signoff
-THREADS=8` from an empty folder in a clean clone: SIGNOFF PASS at the tile
-(28 checks) and at the chip (30 checks, record 20 of 20), every own
-measurement passing with run 16's figures, in 2 h 10 min
-(`runs/excerpts/build_run17.txt`).
+Release 1.3 adds single-cell sort mode (`SORT_MODE`, interface
+specification, Registers and Drop timeline) as the chip's first functional
+ECO. The release's RTL, scripts and database are those of release 1.2;
+`eco/single_cell_mode.patch` changes a copy of the RTL, model and bench, and
+the ECO stages carry its synthesis into release 1.2's final database. The
+chip that ships is the ECO chip, `build/gsc_eco1/final.gds`, signed off with
+`signoff/gsc_eco1.toml`.
+
+Run 18 was one `make signoff THREADS=8 RECORD_ECO=1` from an empty folder
+in a clean clone of `9d8ba4d`, whose ECO files were moved to `bec3b52`
+before its ECO step began (`runs/r18_release13.rst`). The tile gave SIGNOFF
+PASS (28 checks) and the release chip, rebuilt unchanged, SIGNOFF PASS (30
+checks, record 20 of 20); `signoff run --release` then passed at both on the
+same build. The ECO chip passed 29 checks, the frozen layout, equivalence
+with the patched netlist, DRC and LVS among them, and its goals (setup
++0.134 ns, hold +0.020 ns), and failed electrical on one item kind: two
+scan-enable buffers drive 10 loads in the shift mode against 8. The ECO
+chip is therefore not signed off, and release 1.3 is not made.
+RUN19_STATUS
 
 | Item | State |
 | --- | --- |
-| Specification, interface specification, pad list, board timing sheet, integration notes, hand-off guide, review record | written (`doc/`) |
-| RTL, 12 units and the tile, `N_ECU` = 6 | frozen at `1b2cbec` |
-| Testbench and reference model, 11 runs, event inputs unknown over the input window | all pass at both levels, also at gate level |
-| Tile: scan, tree, routing, fill, GDS, views per corner (one session and one SPEF scale a corner), abstract with antenna areas | SIGNOFF PASS (run 16) |
-| Chip: scan (4 chains of 1,828 to 1,829 flops), budgeted clock tree, routing, two-round ECO with the test clock re-tap, fill, seal ring, GDS | SIGNOFF PASS with `--release` (run 16, record renewed), 0 router markers, no overflow |
-| Hand-off views with manifest (`make handoff`) | 22 views, 23 read-back lines pass, the guide's tables generated (run 16) |
-| Own measurements | all pass on run 16 (table below) |
-| CI (`.ci/run` in a clean clone, empty HOME) | 26 passed, 0 failed in 21 min 31 s at commit `645f388`, beside run 16's build |
-
-Open: nothing in `signoff/pending`. Known weaknesses: the test clock's
-re-tap predicts its effect only roughly (0.568 ns predicted in run 16,
-0.494 ns measured flat); the chip keeps its 372 diodes beside the gates that
-tiles drive, and a run without them was not tried; the tile's abstract gives
-no `ANTENNAPARTIALMETALAREA` for its own wire from pin to gate, which the
-pin diodes cover; the interface specification states no duty cycle for
-`ev_clk`, so the bench keeps 50%; the kill of `gsc.v:53` comes from the
-bench's watchdog, not from a named check; sign-off's prover left
-`resout.v:28` undecided in run 16 where it proved it in run 15; and the
-duplicates listing still shows the two stream scripts sharing their LEF/DEF
-reading and the pad list generator sharing its ring reading with the
-pinout check, which is kept apart on purpose so that the check stays
-independent.
+| Specification, interface specification, pad list, board timing sheet, integration notes, hand-off guide, review record | written (`doc/`); `SORT_MODE` specified before the patch, review DR-36 to DR-45 |
+| RTL, 12 units and the tile, `N_ECU` = 6 | frozen at `1b2cbec`; the ECO's change is the patch in `eco/` |
+| Testbench and reference model, 11 runs, and `+test=single_cell` on the patched copy | all pass (release bench 16 of 16 items, patched bench 16 of 16) |
+| Tile: scan, tree, routing, fill, GDS, views per corner, abstract with antenna areas | SIGNOFF PASS with `--release` (run 18) |
+| Release chip (release 1.2, rebuilt unchanged) | SIGNOFF PASS with `--release` (run 18), figures equal to run 16's |
+| ECO chip: 1,021 cells copied, 5 flops added, 200 buffers by repair, frozen layout with listed exceptions | RUN18_ECO |
+| CI (`.ci/run` in a clean clone, empty HOME) | 32 passed, 0 failed in 22 min 8 s at commit `bec3b52`, beside run 18's build |
 
 ## Release 1.2
 
