@@ -201,10 +201,10 @@ include flow/handoff.mk
 test:
 	THREADS=$(THREADS) scripts/run_tests.sh
 
-# Routed pictures of both levels for the documents
+# Routed pictures of the shipped chip (ECO 1) and the tile for the documents
 .PHONY: picture
-picture: $(GSC)/final.odb $(ECU)/6_final.odb
-	env PICTURE_DB=$(GSC)/final.odb PICTURE_PNG=doc/images/gsc_routed.png \
+picture: $(GSC_ECO)/final.odb $(ECU)/6_final.odb
+	env PICTURE_DB=$(GSC_ECO)/final.odb PICTURE_PNG=doc/images/gsc_routed.png \
 	    $(OPENROAD) -log $(GSC)/logs/picture.log scripts/layout_picture.tcl
 	env PICTURE_DB=$(ECU)/6_final.odb PICTURE_PNG=doc/images/ecu_routed.png \
 	    $(OPENROAD) -log $(ECU)/logs/picture.log scripts/layout_picture.tcl

@@ -580,6 +580,32 @@ is below with its fix.
        in both mode directions, and at least half must file (20 do)
      - ``+test=single_cell``
 
+Run 18's sign-off of the ECO chip found one more fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-46
+     - The function stage hung each new flop's scan enable on the net of
+       its nearest flop, and two scan-enable buffers (``place8701``,
+       ``place8770``) came to 10 loads against the kit's 8. Every repair of
+       the ECO ran in the functional mode, whose case analysis holds
+       ``scan_en`` constant, so no repair saw them. Sign-off's electrical
+       check failed in the shift mode at all three corners
+     - medium
+     - The timing round runs ``repair_design`` in the shift mode as well,
+       on placement estimates, because it cannot use the incremental
+       global routes (``RSZ-0074``), and before setup and hold repair:
+       after them, in run 19, its buffers cost 0.512 ns of setup
+     - run 19: sign-off electrical 19 of 19 (setup then failed at
+       -0.168 ns); the order is owed a sign-off run
+
 The plan counted one new flop. The ordered-write queue must carry ``0x15``
 as well as ``0x10`` to ``0x13``, so each of its four entries gains a third
 address bit, and the ECO adds five flops: ``u_dropt.single_cell`` and bit 2 of

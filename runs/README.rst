@@ -208,6 +208,17 @@ figure. The records beside this table give cause and fix.
      - 0 (sign-off drc), 0 (router)
      - 496,500
 
+   * - 19
+     - ``gsc_eco1``
+     - run 18's build, ECO timing rounds with shift-mode repair after setup
+       repair: electrical 19 of 19, setup fails
+     - -0.168 (ECO chip, sign-off)
+     - -0.683
+     - 0.020 fast (flow)
+     - 0
+     - 0 (router)
+     - 
+
 Records: ``r01_first_synthesis.rst``, ``r02_tile_height.rst``,
 ``r03_chip_placement.rst``, ``r04_bench_latency.rst``,
 ``r05_chip_congestion.rst``, ``r06_tile_route.rst``, ``r07_tile_scan.rst``,

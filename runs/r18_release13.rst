@@ -270,3 +270,40 @@ of 0.5 um, which ``detailed_placement`` refuses as not an integer
 (``STA-0574``), and run at 1 um afterwards DPL used its default reach of 500
 sites and 100 rows and placed every cell. The case is a listed miss until it
 denies the cones room in another way.
+
+Run 19: the shift-mode fanout
+-----------------------------
+
+Run 19 is run 18's build copied to another folder, with the timing round of
+commit ``cb5dc0d``: ``repair_design`` in the shift mode after setup and hold
+repair, on placement estimates. ``make stream-gsc-eco1`` rebuilt only the
+two timing rounds and the GDS from run 18's ``eco_route.odb``.
+
+.. code-block:: text
+
+   round 1  before: func_slow setup WNS -0.504 ns   after: -0.378 ns
+            4 cells added, 12 resized, 7 release cells moved, 163 nets
+   round 2  before: -0.378 ns                       after: -0.168 ns
+            3 cells added, 3 resized, 1 release cell moved, 18 nets
+
+Sign-off's electrical check now passed 19 of 19 items, but setup failed at
+slow: -0.168 ns from ``u_core.active_set_reg`` to ``u_core.u_cfg.index[3]``,
+6 of 8,515 endpoints. The shift-mode buffers went in after setup repair,
+on nets that the setup repair had just sized, and cost 0.512 ns on that
+path. The timing round now repairs the shift mode first, then re-reads the
+routed parasitics and repairs setup and hold. A trial of that order on run
+18's ``eco_route.odb`` (run 18's build copied once more) was started; its
+result is below if it ended in time.
+
+What was not done
+-----------------
+
+* No ``make signoff`` of one commit has given SIGNOFF PASS at ``gsc_eco1``,
+  so release 1.3 is not made, the ECO configuration's ``--release`` run was
+  not made, and ``make handoff`` was not run on the ECO chip. The hand-off
+  guide, the board timing sheet, the pad list and the picture still show
+  release 1.2 (run 16).
+* Run 18's clone changed its ECO files between the start and the ECO step,
+  and run 19 is a second part on a copy of its build. Neither is the one
+  clean run that a release needs.
+* ``eco1-place-bad`` does not fail as it must (a listed miss).

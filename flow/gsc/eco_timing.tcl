@@ -76,19 +76,20 @@ foreach filler $fillers {
     dict unset frozen [lindex $filler 0]
 }
 
-# Repair setup, then hold, inside an incremental global route
-global_route -start_incremental
-hold_untouched_nets [dict keys $added]
-repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
-hold_record $stage {repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
-
-# Repair fanout and slew in the shift mode too
+# Repair fanout and slew in the shift mode, then setup and hold, inside an
+# incremental global route
 # The functional mode holds scan_en constant, so its repair left two
 # scan-enable nets with 10 loads, where the new flops joined (run 18).
-# repair_design cannot use the incremental global routes (RSZ-0074), so
-# it works on placement estimates, and the round is timed again once routed.
+# repair_design cannot use the incremental global routes (RSZ-0074), so it
+# works on placement estimates. It goes first, because its buffers, put in
+# after setup repair, cost 0.512 ns of setup in run 19.
+global_route -start_incremental
+hold_untouched_nets [dict keys $added]
 estimate_parasitics -placement
 in_mode shift { repair_design }
+read_routed_parasitics $build_dir/$from.spef
+repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+hold_record $stage {repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 
 # Legalize what changed, with the release's cells locked

@@ -35,7 +35,11 @@ with the patched netlist, DRC and LVS among them, and its goals (setup
 +0.134 ns, hold +0.020 ns), and failed electrical on one item kind: two
 scan-enable buffers drive 10 loads in the shift mode against 8. The ECO
 chip is therefore not signed off, and release 1.3 is not made.
-RUN19_STATUS
+Run 19 rebuilt the ECO chip's timing rounds on a copy of run 18's build with
+a shift-mode repair: electrical then passed, and setup failed at -0.168 ns,
+because the shift-mode buffers went in after setup repair. The timing round
+now repairs the shift mode first; that order has not had a sign-off run.
+Release 1.2 (`v1.2`) remains the signed-off release.
 
 | Item | State |
 | --- | --- |
@@ -44,8 +48,28 @@ RUN19_STATUS
 | Testbench and reference model, 11 runs, and `+test=single_cell` on the patched copy | all pass (release bench 16 of 16 items, patched bench 16 of 16) |
 | Tile: scan, tree, routing, fill, GDS, views per corner, abstract with antenna areas | SIGNOFF PASS with `--release` (run 18) |
 | Release chip (release 1.2, rebuilt unchanged) | SIGNOFF PASS with `--release` (run 18), figures equal to run 16's |
-| ECO chip: 1,021 cells copied, 5 flops added, 200 buffers by repair, frozen layout with listed exceptions | RUN18_ECO |
+| ECO chip: 1,021 cells copied, 5 flops added, 200 buffers by repair, frozen layout with listed exceptions | SIGNOFF FAIL (run 18): 29 checks pass, electrical fails on shift-mode fanout; own measurements all pass |
 | CI (`.ci/run` in a clean clone, empty HOME) | 32 passed, 0 failed in 22 min 8 s at commit `bec3b52`, beside run 18's build |
+
+## Release 1.3, not yet made
+
+Release 1.3 is the ECO chip once it is signed off. Run 18's ECO chip against
+the release chip that the same run rebuilt, both at sign-off
+(`runs/r18_release13.rst`):
+
+| Figure | Release 1.2 chip | ECO chip |
+| --- | --- | --- |
+| Setup, func, slow | +0.138 ns | +0.134 ns (goal at least +0.128 ns) |
+| Hold, func, fast | +0.025 ns | +0.020 ns (goal at least +0.015 ns) |
+| Setup, shift, slow | +4.548 ns | +4.390 ns |
+| Power (workload, typical) | 67.81 mW | 67.92 mW |
+| Cell area | 491,940 um2 | 496,500 um2 |
+| Cells added, removed, resized, moved | | 1,230, 918, 20, 15 (goals at most 3,660 added and 3,683 removed) |
+| Nets routed again | | 3,984 (goal at most 19,847) |
+| Flops' clock skew at slow, func / shift (own, flat) | 0.487 / 0.494 ns | 0.502 / 0.522 ns |
+| Insertion delay, flops (own, flat) | at most 2.751 ns | at most 2.784 ns |
+| Hold cell area (own) | 0.62% | 0.60% |
+| Scan chains | 1,829, 1,829, 1,829, 1,828 | 1,829, 1,830, 1,833, 1,828 |
 
 ## Release 1.2
 
