@@ -21,8 +21,12 @@ function, equivalence with the RTL, timing in the functional and scan shift
 modes at three corners, electrical limits, clocks, power and drop, layout
 rules, LVS and antennas, the tiles' input pins included. The project's own
 measurements cover what sign-off does not judge, and all of them pass.
-Nothing has been built in silicon. The figures of this guide that name an
-earlier run were not measured again.
+Release 1.3, the same chip with single-cell sort mode made as an ECO, is not
+signed off yet: run 18 rebuilt release 1.2 and signed it off again, and its
+ECO chip failed sign-off's fanout check in the shift mode (see Making a
+change as an ECO). Use release 1.2 until release 1.3 is made. Nothing has
+been built in silicon. The figures of this guide that name an earlier run
+were not measured again.
 
 Views
 -----
