@@ -599,12 +599,13 @@ Run 18's sign-off of the ECO chip found one more fault.
        ``scan_en`` constant, so no repair saw them. Sign-off's electrical
        check failed in the shift mode at all three corners
      - medium
-     - The timing round runs ``repair_design`` in the shift mode as well,
-       on placement estimates, because it cannot use the incremental
-       global routes (``RSZ-0074``), and before setup and hold repair:
-       after them, in run 19, its buffers cost 0.512 ns of setup
-     - run 19: sign-off electrical 19 of 19 (setup then failed at
-       -0.168 ns); the order is owed a sign-off run
+     - The function stage runs ``repair_design`` in the shift mode too,
+       ahead of its setup repair. Put in by the timing round after setup
+       repair (run 19), the buffers fixed the fanout and cost 0.512 ns of
+       setup; put in there ahead of setup repair (trial E9) they still
+       left -0.291 ns after one round
+     - run 19: sign-off electrical 19 of 19, setup -0.168 ns; the function
+       stage's shift repair is owed a run
 
 The plan counted one new flop. The ordered-write queue must carry ``0x15``
 as well as ``0x10`` to ``0x13``, so each of its four entries gains a third

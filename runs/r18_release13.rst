@@ -290,10 +290,14 @@ Sign-off's electrical check now passed 19 of 19 items, but setup failed at
 slow: -0.168 ns from ``u_core.active_set_reg`` to ``u_core.u_cfg.index[3]``,
 6 of 8,515 endpoints. The shift-mode buffers went in after setup repair,
 on nets that the setup repair had just sized, and cost 0.512 ns on that
-path. The timing round now repairs the shift mode first, then re-reads the
-routed parasitics and repairs setup and hold. A trial of that order on run
-18's ``eco_route.odb`` (run 18's build copied once more) was started; its
-result is below if it ended in time.
+path. Trial E9 moved that repair ahead of setup repair in the timing round, on
+placement estimates and then the routed parasitics read again, on another
+copy of run 18's build: round 1 went from -0.504 ns to -0.291 ns, against
++0.134 ns without the shift repair in run 18. The shift-mode repair
+therefore now sits in the function stage, next to its functional-mode
+``repair_design`` and ahead of its setup repair, where the scan-enable nets
+are made, and the timing round is run 18's again. That change has had no
+run yet.
 
 What was not done
 -----------------

@@ -84,12 +84,12 @@ gsc_eco1_timing_TOOL = openroad -version
 $(eval $(call stage_key,gsc_eco1,timing,function))
 
 # The round runs twice, as the release's ECO does: the second repairs on the
-# first one's extraction, and passes the chip on when it meets the slack goals.
+# first one's extraction, and passes the chip on when it meets the goals.
 $(GSC_ECO)/final.odb: $(GSC_ECO)/keys/timing.key $(GSC_ECO)/eco_route.odb
 	env $(gsc_eco1_timing_ENV) GSC_BUILD=$(GSC_ECO) THREADS=$(THREADS) ECO_FROM=eco_route ECO_TO=eco_time_1 \
 	    ECO_STAGE=eco1_time $(OPENROAD) -log $(GSC_ECO)/logs/3_timing_1.log flow/gsc/eco_timing.tcl
 	env $(gsc_eco1_timing_ENV) GSC_BUILD=$(GSC_ECO) THREADS=$(THREADS) ECO_FROM=eco_time_1 ECO_TO=final \
-	    ECO_STAGE=eco1_time2 ECO_PASS_ON=1 $(OPENROAD) -log $(GSC_ECO)/logs/3_timing.log flow/gsc/eco_timing.tcl
+	    ECO_STAGE=eco1_time2 $(OPENROAD) -log $(GSC_ECO)/logs/3_timing.log flow/gsc/eco_timing.tcl
 
 # Seal ring, stream and fill, as the release's
 gsc_eco1_stream_INPUTS = $(gsc_stream_INPUTS)

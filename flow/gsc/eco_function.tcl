@@ -445,6 +445,14 @@ foreach net [$block getNets] {
 leave_out_forwarded_outputs
 estimate_parasitics -placement
 repair_design
+
+# Repair the shift mode's fanout and slew as well
+# The functional mode holds scan_en constant, so its repair never saw the
+# scan-enable nets that the new flops joined: two came to 10 loads in run
+# 18. Put in by the timing round after setup repair, as in run 19, the
+# buffers cost 0.512 ns of setup, so they go in here, ahead of it.
+in_mode shift { repair_design }
+in_mode func {}
 repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 set added_names {}

@@ -37,8 +37,9 @@ scan-enable buffers drive 10 loads in the shift mode against 8. The ECO
 chip is therefore not signed off, and release 1.3 is not made.
 Run 19 rebuilt the ECO chip's timing rounds on a copy of run 18's build with
 a shift-mode repair: electrical then passed, and setup failed at -0.168 ns,
-because the shift-mode buffers went in after setup repair. The timing round
-now repairs the shift mode first; that order has not had a sign-off run.
+because the shift-mode buffers went in after setup repair. The shift-mode
+repair now sits in the function stage, ahead of its setup repair, and the
+timing round is run 18's again; that change has had no run yet.
 Release 1.2 (`v1.2`) remains the signed-off release.
 
 | Item | State |
