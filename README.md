@@ -44,7 +44,7 @@ Release 1.2 (`v1.2`) remains the signed-off release.
 
 | Item | State |
 | --- | --- |
-| Specification, interface specification, pad list, board timing sheet, integration notes, hand-off guide, review record | written (`doc/`); `SORT_MODE` specified before the patch, review DR-36 to DR-45 |
+| Specification, interface specification, pad list, board timing sheet, integration notes, hand-off guide, review record | written (`doc/`); `SORT_MODE` specified before the patch, review DR-36 to DR-46 |
 | RTL, 12 units and the tile, `N_ECU` = 6 | frozen at `1b2cbec`; the ECO's change is the patch in `eco/` |
 | Testbench and reference model, 11 runs, and `+test=single_cell` on the patched copy | all pass (release bench 16 of 16 items, patched bench 16 of 16) |
 | Tile: scan, tree, routing, fill, GDS, views per corner, abstract with antenna areas | SIGNOFF PASS with `--release` (run 18) |
