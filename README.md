@@ -50,7 +50,7 @@ Release 1.2 (`v1.2`) remains the signed-off release.
 | Tile: scan, tree, routing, fill, GDS, views per corner, abstract with antenna areas | SIGNOFF PASS with `--release` (run 18) |
 | Release chip (release 1.2, rebuilt unchanged) | SIGNOFF PASS with `--release` (run 18), figures equal to run 16's |
 | ECO chip: 1,021 cells copied, 5 flops added, 200 buffers by repair, frozen layout with listed exceptions | SIGNOFF FAIL (run 18): 29 checks pass, electrical fails on shift-mode fanout; own measurements all pass |
-| CI (`.ci/run` in a clean clone, empty HOME) | 32 passed, 0 failed in 22 min 8 s at commit `bec3b52`, beside run 18's build |
+| CI (`.ci/run` in a clean clone, empty HOME) | 32 passed, 0 failed in 18 min 9 s at commit `416107e` (and in 22 min 8 s at `bec3b52`, beside run 18's build); later commits change the ECO's layout stages, which CI does not run, and documents |
 
 ## Release 1.3, not yet made
 
@@ -185,15 +185,19 @@ measurements, every own measurement on an input that it must refuse, the
 utilization check of the placed chip, `signoff run --early` on the placed
 tile and the synthesized chip, the floorplan check of the placed chip with
 its bad case, and the pinout and pad list of the placed chip, and ends with
-a count of passed and failed tests. CI runs it through `.ci/run`. A trial of
-`.ci/run` in a clean clone of commit `645f388`, with an empty HOME and
-beside run 16's build, gave 26 passed and 0 failed in 21 minutes 31
-seconds; the later commits change the sign-off record, documents, records
-and generated tables.
+a count of passed and failed tests. It also copies and patches the ECO's
+sources, refuses a stale patch, synthesizes the patched copy, runs the
+cone step's bad case, the four-state check on the patched copy, and the
+ECO configuration's sign-off on the sources. CI runs it through `.ci/run`.
+A trial of `.ci/run` in a clean clone of commit `416107e`, with an empty
+HOME, gave 32 passed and 0 failed in 18 minutes 9 seconds.
 
-`make signoff` rebuilds both levels from the sources to GDS, runs `signoff
-run` on the tile and then on the chip, and runs the own measurements; it
-writes a summary with each step's time and verdict to `build/signoff_all.txt`.
+`make signoff` rebuilds the tile, the release chip and the ECO chip from the
+sources to GDS, runs `signoff run` on the tile, on the release chip beside
+the ECO's build and then on the ECO chip, and runs the own measurements on
+the ECO chip; it writes a summary with each step's time and verdict to
+`build/signoff_all.txt`. `RECORD_ECO=1` passes `--record` to the ECO chip's
+sign-off alone.
 `make signoff RECORD=1` passes `--record` to both sign-off runs, after a
 change that moves their figures; commit `runs/signoff.csv` afterwards.
 `make handoff` then builds the hand-off views with their manifest.
