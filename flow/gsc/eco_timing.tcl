@@ -78,7 +78,11 @@ foreach filler $fillers {
 # Repair setup, then hold, inside an incremental global route
 global_route -start_incremental
 hold_untouched_nets [dict keys $added]
-repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+# The margin is at least 20 ps over the setup goal: at the routing stage's
+# 0.1 ns, a round that found +0.125 ns had nothing to repair and passed the
+# chip on under the goal (run 20's trial build).
+set setup_margin [expr {max($route_setup_margin, $setup_goal + 0.02)}]
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 hold_record $stage {repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 
