@@ -607,6 +607,27 @@ Run 18's sign-off of the ECO chip found one more fault.
      - run 19: sign-off electrical 19 of 19, setup -0.168 ns; the function
        stage's shift repair is owed a run
 
+Run 20's trial build of the ECO chip found one more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-47
+     - The ECO's timing round repaired setup against the routing stage's
+       0.1 ns margin, under the ECO's own goal of +0.128 ns. Run 20's second
+       round began at +0.125 ns, found no path under the margin and passed
+       the chip on at +0.126 ns (flow), 2 ps under the goal
+     - medium
+     - ``repair_timing -setup`` in the timing round uses a margin of at
+       least the setup goal plus 20 ps
+     - run 21's sign-off of ``gsc_eco1``, goals
+
 The plan counted one new flop. The ordered-write queue must carry ``0x15``
 as well as ``0x10`` to ``0x13``, so each of its four entries gains a third
 address bit, and the ECO adds five flops: ``u_dropt.single_cell`` and bit 2 of

@@ -219,6 +219,29 @@ figure. The records beside this table give cause and fix.
      - 0 (router)
      - 
 
+   * - 20
+     - ``gsc_eco1``
+     - run 18's build, ECO from the function stage with its shift-mode
+       repair: setup +0.126 at the flow's end, 2 ps under the goal;
+       sign-off cut off by the machine's stop
+     - +0.126 (ECO chip, flow)
+     - 0.000
+     - 0.019 fast (flow)
+     - 0
+     - 0 (router)
+     - 
+   * - 21
+     - ``ecu``, ``gsc``, ``gsc_eco1``
+     - clean ``make signoff`` of ``02235a0``, release 1.3: SIGNOFF PASS at
+       all three, and with ``--release``; own measurements pass on the ECO
+       chip
+     - +0.154 (ECO chip, sign-off)
+     - 0.000
+     - 0.019 fast (ECO chip, sign-off)
+     - 0
+     - 0 (sign-off drc), 0 (router)
+     - 496,516
+
 Records: ``r01_first_synthesis.rst``, ``r02_tile_height.rst``,
 ``r03_chip_placement.rst``, ``r04_bench_latency.rst``,
 ``r05_chip_congestion.rst``, ``r06_tile_route.rst``, ``r07_tile_scan.rst``,
@@ -226,5 +249,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_tile_height.rst``,
 ``r10_chip_closure.rst`` (runs 10 and 11), ``r12_clock_budget.rst`` (runs
 12 and 13 with their trials), ``r14_release.rst`` (runs 14 and 15 with
 their trials), ``r16_release12.rst`` (runs 16 and 17, release 1.2), ``r18_release13.rst``
-(run 18 and its trials, release 1.3). Short excerpts of the sign-off
+(runs 18 to 20, the ECO's trials), ``r21_release13.rst`` (run 21,
+release 1.3). Short excerpts of the sign-off
 reports are in ``excerpts/``.

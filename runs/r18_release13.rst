@@ -299,6 +299,40 @@ therefore now sits in the function stage, next to its functional-mode
 are made, and the timing round is run 18's again. That change has had no
 run yet.
 
+Run 20: the shift-mode repair in the function stage
+---------------------------------------------------
+
+Run 20 is a trial on a copy of run 18's build, with commit ``5a49605``'s ECO
+stages: the function stage runs ``repair_design`` in the shift mode ahead of
+its setup repair. ``make stream-gsc-eco1 eco1-src THREADS=8`` rebuilt the ECO
+from the function stage on (68 minutes). From the stages' logs:
+
+.. code-block:: text
+
+   function stage  1,026 cells copied (5 flops), 923 release cells swept
+                   repair_design 200 buffers; shift-mode repair_design
+                   2 buffers on 2 nets (the scan-enable nets of run 18)
+                   setup repair on placement estimates to +0.115 ns
+   round 1  before: func_slow setup WNS -0.590 ns   after: +0.125 ns
+            11 cells resized, 5 release cells moved, 107 nets
+   round 2  before: +0.125 ns, under the goal's +0.128 ns
+            repair_timing at the 0.1 ns margin: "No setup violations"
+   end      func_slow setup +0.126 ns, hold fast +0.019 ns (flow)
+
+The shift-mode buffers went in where run 18's fanout failed and cost no
+setup past the first timing round, but the second round repaired against the
+routing stage's 0.1 ns margin, saw no path under it, and left the chip 2 ps
+under the setup goal on the flow's extraction. The timing round now repairs
+to at least 20 ps over the goal (``flow/gsc/eco_timing.tcl``, commit
+``02235a0``; design review record, DR-47). Run 20's sign-off was started and
+had not ended when the machine that held the run stopped; no sign-off figure
+of run 20 exists, and its build is gone.
+
+In the same session the place bad case was tried with a placement blockage
+over the whole core, so that no free site is left for the cones. Detailed
+placement ran for 30 minutes with no output and was stopped by the time-out;
+the case stays a listed miss.
+
 What was not done
 -----------------
 

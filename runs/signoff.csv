@@ -34,3 +34,26 @@ gsc,setup_slack_ns,0.137652
 gsc,synth_cells,16485
 gsc,timed_endpoints,25915
 gsc,wire_length_um,1.741e+06
+gsc_eco1,bench_event_interval_cycles,32
+gsc_eco1,bench_events_dropped,0
+gsc_eco1,bench_latency_cycles,128
+gsc_eco1,bench_single_cell_event_interval_cycles,32
+gsc_eco1,bench_single_cell_events_dropped,0
+gsc_eco1,bench_single_cell_latency_cycles,128
+gsc_eco1,bench_single_cell_workload_end_ns,597045
+gsc_eco1,bench_single_cell_workload_start_ns,500115
+gsc_eco1,bench_workload_end_ns,179345
+gsc_eco1,bench_workload_start_ns,82415
+gsc_eco1,cell_area_um2,496516
+gsc_eco1,core_area_um2,3.05878e+06
+gsc_eco1,die_area_um2,5.89033e+06
+gsc_eco1,excepted_endpoints,598
+gsc_eco1,exceptions,15
+gsc_eco1,hold_slack_ns,0.01933
+gsc_eco1,max_delays_ns,10
+gsc_eco1,period_ns,10
+gsc_eco1,power_mw,67.919
+gsc_eco1,setup_slack_ns,0.153506
+gsc_eco1,synth_cells,16489
+gsc_eco1,timed_endpoints,25942
+gsc_eco1,wire_length_um,1.90092e+06
