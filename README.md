@@ -10,71 +10,74 @@ charge outputs. It is built in IHP SG13G2 at 100 MHz, with nine SRAMs in an
 80-pin QFP pad ring, from Verilog to a filled and sealed GDS by the team's own
 Yosys and OpenROAD Tcl flow.
 
-<img src="doc/images/gsc_routed.png" alt="Routed chip of run 16: pad ring, six tiles in the east column, u_seg, u_cmat and u_ring in the west column" width="320">
+<img src="doc/images/gsc_routed.png" alt="Routed ECO chip of run 21: pad ring, six tiles in the east column, u_seg, u_cmat and u_ring in the west column" width="320">
 
-The picture is the routed chip of run 16 (`scripts/layout_picture.tcl`, as
-`make picture` runs it, drawn from run 16's final database).
+The picture is the routed ECO chip of run 21 (`scripts/layout_picture.tcl`,
+as `make picture` runs it, drawn from run 21's `build/gsc_eco1/final.odb`).
 
 ## Status
 
-Release 1.3 adds single-cell sort mode (`SORT_MODE`, interface
-specification, Registers and Drop timeline) as the chip's first functional
-ECO. The release's RTL, scripts and database are those of release 1.2;
-`eco/single_cell_mode.patch` changes a copy of the RTL, model and bench, and
-the ECO stages carry its synthesis into release 1.2's final database. The
-chip that ships is the ECO chip, `build/gsc_eco1/final.gds`, signed off with
-`signoff/gsc_eco1.toml`.
+Release 1.3 (`v1.3`) is signed off. It adds single-cell sort mode
+(`SORT_MODE`, interface specification, Registers and Drop timeline) as the
+chip's first functional ECO. The release's RTL, scripts and database are
+those of release 1.2; `eco/single_cell_mode.patch` changes a copy of the
+RTL, model and bench, and the ECO stages carry its synthesis into release
+1.2's final database. The chip that ships is the ECO chip,
+`build/gsc_eco1/final.gds`, signed off with `signoff/gsc_eco1.toml`.
 
-Run 18 was one `make signoff THREADS=8 RECORD_ECO=1` from an empty folder
-in a clean clone of `9d8ba4d`, whose ECO files were moved to `bec3b52`
-before its ECO step began (`runs/r18_release13.rst`). The tile gave SIGNOFF
-PASS (28 checks) and the release chip, rebuilt unchanged, SIGNOFF PASS (30
-checks, record 20 of 20); `signoff run --release` then passed at both on the
-same build. The ECO chip passed 29 checks, the frozen layout, equivalence
-with the patched netlist, DRC and LVS among them, and its goals (setup
-+0.134 ns, hold +0.020 ns), and failed electrical on one item kind: two
-scan-enable buffers drive 10 loads in the shift mode against 8. The ECO
-chip is therefore not signed off, and release 1.3 is not made.
-Run 19 rebuilt the ECO chip's timing rounds on a copy of run 18's build with
-a shift-mode repair: electrical then passed, and setup failed at -0.168 ns,
-because the shift-mode buffers went in after setup repair. The shift-mode
-repair now sits in the function stage, ahead of its setup repair, and the
-timing round is run 18's again; that change has had no run yet.
-Release 1.2 (`v1.2`) remains the signed-off release.
+Run 21 was one `make signoff THREADS=8 RECORD_ECO=1` from an empty folder
+in a clean clone of commit `02235a0` (`runs/r21_release13.rst`): SIGNOFF
+PASS at `ecu` (28 checks), `gsc` (the release 1.2 chip rebuilt unchanged,
+30 checks) and `gsc_eco1` (30 checks, the frozen layout on its listed
+exceptions only, goals 11 of 11), and every own measurement passed on the
+ECO chip. `signoff run --release` then gave SIGNOFF PASS for all three on
+the same build, and `make handoff` built and read back the ECO chip's 22
+views. `make signoff` itself exits 1, because the ECO stage's bad case
+`eco1-place-bad` does not fail as it must: a listed miss (`signoff/pending`).
+Release 1.3 is the commit tagged `v1.3`, which holds run 21's records; its
+flow and design files are those of `02235a0`.
 
 | Item | State |
 | --- | --- |
-| Specification, interface specification, pad list, board timing sheet, integration notes, hand-off guide, review record | written (`doc/`); `SORT_MODE` specified before the patch, review DR-36 to DR-46 |
+| Specification, interface specification, pad list, board timing sheet, integration notes, hand-off guide, review record | written (`doc/`); `SORT_MODE` specified before the patch, review DR-36 to DR-47; pad list, board timing sheet and hand-off tables generated from run 21 |
 | RTL, 12 units and the tile, `N_ECU` = 6 | frozen at `1b2cbec`; the ECO's change is the patch in `eco/` |
-| Testbench and reference model, 11 runs, and `+test=single_cell` on the patched copy | all pass (release bench 16 of 16 items, patched bench 16 of 16) |
-| Tile: scan, tree, routing, fill, GDS, views per corner, abstract with antenna areas | SIGNOFF PASS with `--release` (run 18) |
-| Release chip (release 1.2, rebuilt unchanged) | SIGNOFF PASS with `--release` (run 18), figures equal to run 16's |
-| ECO chip: 1,021 cells copied, 5 flops added, 200 buffers by repair, frozen layout with listed exceptions | SIGNOFF FAIL (run 18): 29 checks pass, electrical fails on shift-mode fanout; own measurements all pass |
-| CI (`.ci/run` in a clean clone, empty HOME) | 32 passed, 0 failed in 18 min 9 s at commit `416107e` (and in 22 min 8 s at `bec3b52`, beside run 18's build); later commits change the ECO's layout stages, which CI does not run, and documents |
+| Testbench and reference model, 11 runs, and `+test=single_cell` on the patched copy | all pass (release bench 16 of 16 items, patched bench 16 of 16, run 21) |
+| Tile | SIGNOFF PASS with `--release` (run 21) |
+| Release chip (release 1.2, rebuilt unchanged) | SIGNOFF PASS with `--release` (run 21), figures equal to run 16's |
+| ECO chip: 1,021 cells copied, 5 flops added, 202 cells by repair, frozen layout with listed exceptions | SIGNOFF PASS with `--release` (run 21); own measurements all pass |
+| ECO stage's bad case (`eco1-place-bad`) | open: the stage places the cones where it must refuse them (pending row `eco1_place_bad`) |
+| CI (`.ci/run` in a clean clone, empty HOME) | 32 passed, 0 failed in 8 min 11 s at commit `02235a0` |
 
-## Release 1.3, not yet made
+## Release 1.3
 
-Release 1.3 is the ECO chip once it is signed off. Run 18's ECO chip against
-the release chip that the same run rebuilt, both at sign-off
-(`runs/r18_release13.rst`):
+What the ECO changed, both chips at sign-off in run 21
+(`runs/r21_release13.rst`):
 
 | Figure | Release 1.2 chip | ECO chip |
 | --- | --- | --- |
-| Setup, func, slow | +0.138 ns | +0.134 ns (goal at least +0.128 ns) |
-| Hold, func, fast | +0.025 ns | +0.020 ns (goal at least +0.015 ns) |
-| Setup, shift, slow | +4.548 ns | +4.390 ns |
+| Setup, func, slow | +0.138 ns | +0.154 ns (goal at least +0.128 ns) |
+| Hold, func, fast | +0.025 ns | +0.019 ns (goal at least +0.015 ns) |
+| Setup, shift, slow | +4.548 ns | +4.314 ns |
 | Power (workload, typical) | 67.81 mW | 67.92 mW |
-| Cell area | 491,940 um2 | 496,500 um2 |
-| Cells added, removed, resized, moved | | 1,230, 918, 20, 15 (goals at most 3,660 added and 3,683 removed) |
-| Nets routed again | | 3,984 (goal at most 19,847) |
-| Flops' clock skew at slow, func / shift (own, flat) | 0.487 / 0.494 ns | 0.502 / 0.522 ns |
-| Insertion delay, flops (own, flat) | at most 2.751 ns | at most 2.784 ns |
+| Cell area | 491,940 um2 | 496,516 um2 |
+| Cells added, removed, resized, moved | | 1,232, 918, 21, 14 (goals at most 3,660 added and 3,683 removed) |
+| Nets routed again | | 3,996 (goal at most 19,847) |
+| Flops' clock skew at slow, func / shift (own, flat) | 0.487 / 0.494 ns | 0.501 / 0.525 ns |
+| Insertion delay, flops (own, flat) | at most 2.751 ns | at most 2.786 ns |
 | Hold cell area (own) | 0.62% | 0.60% |
 | Scan chains | 1,829, 1,829, 1,829, 1,828 | 1,829, 1,830, 1,833, 1,828 |
 
+Release note. New: register `SORT_MODE` at `0x15` (bit 0, single-cell
+mode: a filing event conflicts with any non-empty slot); with bit 0 clear
+the chip behaves as release 1.2, cycle for cycle. Event interval 32 cycles
+and latency 128 cycles in both modes (bench `workload` and
+`+test=single_cell`). Known open items: the ECO stage's place bad case (above); three
+mutants survive on both benches, within the bars (`runs/r21_release13.rst`).
+The review rows of the change are DR-36 to DR-47 in the design review record.
+
 ## Release 1.2
 
-Release 1.2 is the commit tagged `v1.2` (`88fdb85`): the commit `645f388`
+Release 1.2, superseded by release 1.3, is the commit tagged `v1.2` (`88fdb85`): the commit `645f388`
 that built run 16, with run 16's chip slack figures recorded, which run 17
 built and signed off again from an empty folder. It holds the RTL, the flow that
 builds both levels to a filled, sealed GDS, the constraints of both modes,
@@ -109,49 +112,51 @@ superseded.
 
 ## Targets and measured figures
 
-Figures come from run 16 (one `make signoff THREADS=8` in a clean clone of
-commit `645f388`; tile and chip signed off with `signoff` 1.6d). Timing is
-sign-off's, from extracted parasitics, with 5% OCV and 0.3 ns setup
+Figures come from run 21 (one `make signoff THREADS=8 RECORD_ECO=1` in a
+clean clone of commit `02235a0`; tile, release chip and ECO chip signed off
+with `signoff`), and are the ECO chip's, which ships, unless marked. Timing
+is sign-off's, from extracted parasitics, with 5% OCV and 0.3 ns setup
 uncertainty, unless marked as the flat own measurement.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Event interval | 32 cycles | 32 | 16, bench `workload` |
-| Latency, last word to record | 136 cycles | 128 | 16, bench `workload` |
-| Events dropped in the workload | 0 | 0 | 16, bench `workload` |
-| Cells, all levels | about 31,000 | 33,482 (chip 16,485 at synthesis) | 16 |
-| SRAM macros | 11 in the plan | 9: the plan's 11 assume 8 tiles; the cell count set `N_ECU` to 6 (33,518 cells with 6 tiles, 39,279 with 8), so 6 tile SRAMs and 3 chip SRAMs | 16 |
-| Chip setup, slow (sign-off) | 0 | +0.138 ns func; +4.548 ns shift | 16 |
-| Chip hold, all corners and modes (sign-off) | 0 | func +0.025 ns fast, +0.053 ns slow; shift +0.025 ns fast, +0.120 ns slow | 16 |
-| Tile setup and hold (sign-off) | 0 | +0.386 ns, +0.078 ns | 16 |
-| Flat timing across both levels (own) | 0 | 42 of 42 items pass in each mode and corner | 16 |
-| Forwarded outputs | 3.5 ns setup, 1.0 ns hold at the board | pass at every corner | 16 |
-| Port skew, shift (sign-off) | 1.2 ns | 0.240 ns slow | 16 |
-| Insertion delay, flops (own, flat) | 3.5 ns | func 2.264 to 2.751 ns slow, 0.947 to 1.271 ns fast; shift 2.257 to 2.751 ns slow | 16 |
-| Insertion delay, SRAM clock pins | 3.5 ns | 2.366 to 2.597 ns slow, 1.044 to 1.139 ns fast | 16 |
-| Skew, flops, func | 0.6 ns | 0.487 ns slow, 0.324 ns fast | 16 |
-| Skew, flops, shift | 0.6 ns | 0.494 ns slow, 0.324 ns fast | 16 |
-| Skew, SRAM clock pins | 0.6 ns | 0.230 ns slow, 0.096 ns fast | 16 |
-| Electrical (sign-off: slew, capacitance, fanout) | Liberty and SDC | 19 of 19 items pass | 16 |
-| Antenna (sign-off), tile inputs included | 0 nets | 0 nets; the note lists only the kit's `sg13g2_IOPadOut16mA` and `bondpad_70x70` | 16 |
-| Static IR drop, tile plus chip at its pins (own) | 3% | tiles 0.48% at worst (VSS, 5.76 mV summed); chip's own worst 0.55% (VSS, 6.66 mV), as sign-off reads it | 16 |
-| DC current density (own) | DCCURRENTDENSITY | 44 of 44 layers and nets within their limits | 16 |
-| Hold cell area (own, from each stage's record) | 8% of cell area | chip 0.62% (186 cells), tile 3.33% (152) | 16 |
-| Die sizing (own utilization check) | 53% of the freeze figure or the pad ring, die fixed at freeze | die 2,427 um square; freeze figure 53.21% of the core (53% binds); routed chip 61.0% with the tiles by outline, 53.5% by contents (figures without a verdict) | 16 |
-| Pinout and pad list against the interface specification (own) | 80 pins | 222 items pass | 16 |
-| Scan chains | 4, within 5% | 1,829, 1,829, 1,829, 1,828 (0.05%) | 16 |
-| Scan flush (own) | every chain | tile 572 of 572; chip 4 of 4 chains | 16 |
-| Router DRC markers, sign-off DRC | 0 | tile 0, chip 0 | 16 |
-| Die and wires on TopMetal1 and TopMetal2 (sign-off goals) | 2,427 um square, 0 um | 5,890,329 um2, 0 um, 0 um | 16 |
-| Global-route overflow | 0 | 0 | 16 |
-| Power (workload, typical) | | 67.8 mW (pads 28.5 mW, SRAMs and tiles 25.3 mW) | 16 |
+| Event interval | 32 cycles | 32, purity and single-cell mode | 21, bench `workload`, `+test=single_cell` |
+| Latency, last word to record | 136 cycles | 128, both modes | 21, same runs |
+| Events dropped in the workload | 0 | 0 | 21 |
+| Cells, all levels | about 31,000 | 33,485 (chip 16,489 at synthesis of the patched RTL) | 21 |
+| SRAM macros | 11 in the plan | 9: the plan's 11 assume 8 tiles; the cell count set `N_ECU` to 6 (33,518 cells with 6 tiles, 39,279 with 8), so 6 tile SRAMs and 3 chip SRAMs | 21 |
+| Chip setup, slow (sign-off) | 0 | +0.154 ns func; +4.314 ns shift | 21 |
+| Chip hold, all corners and modes (sign-off) | 0 | func +0.019 ns fast, +0.048 ns slow; shift +0.019 ns fast, +0.108 ns slow | 21 |
+| Tile setup and hold (sign-off) | 0 | +0.386 ns, +0.078 ns | 21 |
+| Flat timing across both levels (own) | 0 | 42 of 42 items pass in each mode and corner | 21 |
+| Forwarded outputs | 3.5 ns setup, 1.0 ns hold at the board | pass at every corner (board timing sheet) | 21 |
+| Port skew, shift (sign-off) | 1.2 ns | 0.261 ns slow | 21 |
+| Insertion delay, flops (own, flat) | 3.5 ns | func 2.285 to 2.786 ns slow, 0.947 to 1.291 ns fast; shift 2.261 to 2.786 ns slow | 21 |
+| Insertion delay, SRAM clock pins | 3.5 ns | 2.386 to 2.600 ns slow, 1.044 to 1.141 ns fast | 21 |
+| Skew, flops, func | 0.6 ns | 0.501 ns slow, 0.344 ns fast | 21 |
+| Skew, flops, shift | 0.6 ns | 0.525 ns slow, 0.344 ns fast | 21 |
+| Skew, SRAM clock pins | 0.6 ns | 0.214 ns slow, 0.097 ns fast | 21 |
+| Electrical (sign-off: slew, capacitance, fanout) | Liberty and SDC | 19 of 19 items pass | 21 |
+| Antenna (sign-off), tile inputs included | 0 nets | 0 nets; the note lists only the kit's `sg13g2_IOPadOut16mA` and `bondpad_70x70` | 21 |
+| Static IR drop, tile plus chip at its pins (own) | 3% | tiles 0.481% at worst (VSS, 5.775 mV summed); chip's own worst 0.556% (VSS, 6.674 mV), as sign-off reads it | 21 |
+| DC current density (own) | DCCURRENTDENSITY | 44 of 44 layers and nets within their limits | 21 |
+| Hold cell area (own, from each stage's record) | 8% of cell area | chip 0.60% (184 cells), tile 3.33% (152) | 21 |
+| Die sizing (own utilization check) | 53% of the freeze figure or the pad ring, die fixed at freeze | die 2,427 um square; freeze figure 53.21% of the core (53% binds); routed chip 61.1% with the tiles by outline, 53.6% by contents (figures without a verdict) | 21 |
+| Pinout and pad list against the interface specification (own) | 80 pins | 222 items pass | 21 |
+| Scan chains | 4, within 5% | 1,829, 1,830, 1,833, 1,828 (0.27%) | 21 |
+| Scan flush (own) | every chain | tile 572 of 572; chip 4 of 4 chains | 21 |
+| Router DRC markers, sign-off DRC | 0 | tile 0, chip 0 | 21 |
+| Die and wires on TopMetal1 and TopMetal2 (sign-off goals) | 2,427 um square, 0 um | 5,890,329 um2, 0 um, 0 um | 21 |
+| Global-route overflow | 0 | 0 (release chip's full route; the ECO routes incrementally) | 21 |
+| Power (workload, typical) | | 67.9 mW (pads 28.5 mW, SRAMs and tiles 25.3 mW) | 21 |
 
-`make signoff` took, in run 16, 656 s for the tile from synthesis to its
-views, 4,238 s for the chip from synthesis to GDS, 401 s for the tile's
-sign-off, 2,835 s for the chip's and 399 s for the measurements, at 8
-threads: 2 h 22 min in all, with a CI trial beside it for the first half
-hour. `signoff run --release` then took 10 minutes for the tile and 36
-minutes for the chip at 4 threads, beside the hand-off and another build.
+`make signoff` took, in run 21, 239 s for the tile from synthesis to its
+views, 1,320 s for the release chip, 161 s for the tile's sign-off, 1,485
+s for the ECO stages beside the release chip's sign-off (1,316 s), 721 s
+for the ECO's bad case, 1,048 s for the ECO chip's sign-off and 168 s for
+the measurements, at 8 threads: 1 h 26 min in all. `signoff run --release`
+then took 4 min 22 s for the tile, 14 min 32 s for the release chip
+(both at `-j 4`, side by side) and 12 min 49 s for the ECO chip (`-j 8`).
 
 ## RTL freeze and die
 
