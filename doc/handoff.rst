@@ -372,6 +372,10 @@ the fast chip Liberty.
 
 .. include:: handoff_tables.rst
 
+The generated tables above are from run 21, the ECO chip of release 1.3.
+The paragraphs below that name run 16 or earlier runs describe those runs
+and were not measured again on run 21.
+
 In run 16 the read-back gives the slacks of sign-off at slow in every case,
 and the session that writes the slow model reports 0.138 ns of setup with
 the model's constraints, as sign-off does. In run 15 the chip's func setup

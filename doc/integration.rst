@@ -21,12 +21,14 @@ function, equivalence with the RTL, timing in the functional and scan shift
 modes at three corners, electrical limits, clocks, power and drop, layout
 rules, LVS and antennas, the tiles' input pins included. The project's own
 measurements cover what sign-off does not judge, and all of them pass.
-Release 1.3, the same chip with single-cell sort mode made as an ECO, is not
-signed off yet: run 18 rebuilt release 1.2 and signed it off again, and its
-ECO chip failed sign-off's fanout check in the shift mode (see Making a
-change as an ECO). Use release 1.2 until release 1.3 is made. Nothing has
-been built in silicon. The figures of this guide that name an earlier run
-were not measured again.
+Release 1.3, the same chip with single-cell sort mode made as an ECO, is
+signed off on run 21, one ``make signoff`` from an empty folder: SIGNOFF PASS
+at the tile, at the release 1.2 chip rebuilt unchanged and at the ECO chip,
+whose frozen-layout check passed on its listed exceptions only, and then
+with ``signoff run --release`` at all three on the same build (see Making a
+change as an ECO). The ECO chip is the one that ships. Nothing has been
+built in silicon. The figures of this guide that name an earlier run were
+not measured again.
 
 Views
 -----
@@ -299,7 +301,7 @@ Board timing
      - a level, read at the host's own pace
 
 In run 16 the result and charge outputs meet these budgets at all three
-corners (GSC board timing sheet, Figures of run 16).
+corners (GSC board timing sheet, Figures of run 21, where they still pass).
 
 Configuration load order
 ------------------------
