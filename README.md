@@ -46,7 +46,7 @@ flow and design files are those of `02235a0`.
 | Release chip (release 1.2, rebuilt unchanged) | SIGNOFF PASS with `--release` (run 21), figures equal to run 16's |
 | ECO chip: 1,021 cells copied, 5 flops added, 202 cells by repair, frozen layout with listed exceptions | SIGNOFF PASS with `--release` (run 21); own measurements all pass |
 | ECO stage's bad case (`eco1-place-bad`) | open: the stage places the cones where it must refuse them (pending row `eco1_place_bad`) |
-| CI (`.ci/run` in a clean clone, empty HOME) | 32 passed, 0 failed in 8 min 11 s at commit `02235a0` |
+| CI (`.ci/run` in a clean clone, empty HOME) | 32 passed, 0 failed in 8 min 38 s at commit `f8d45e9` (and in 8 min 11 s at `02235a0`); later commits change documents only |
 
 ## Release 1.3
 
