@@ -374,8 +374,10 @@ Steps 1 to 5 can come in any order, as long as all writes to the shadow set
 come before the commit. Write the vertex records of the six
 units in turn, so that each unit serves its request while the others are
 written, and read ``STATUS`` once per round. A unit without records must still
-hold a quadrant with mask 0 and the last flag in row 0. ``CHARGE_DELAY`` must
-be at least 8. Load ``DROP_COUNTER`` last, because the load clears the ring
+hold a quadrant with mask 0 and the last flag in row 0. In step 7, set
+``MAX_DELAY`` to ``ceil(DROP_DELAY / 64) + 2``, which is the drop delay in
+whole drops plus a margin of 2 drops. ``CHARGE_DELAY`` must be at least 8.
+Load ``DROP_COUNTER`` last, because the load clears the ring
 and enables filing, and events before it are reported with status 3.
 
 Start packets at most once every 32 ``ev_clk`` cycles on average, because the

@@ -155,7 +155,8 @@ A packet is a run of words with ``ev_frame`` high. A word is taken in each
 ``ev_clk`` cycle in which ``ev_valid`` and ``ev_frame`` are both high. Cycles
 with ``ev_valid`` low inside a packet are gaps and carry no word. The packet
 ends at the first cycle in which ``ev_frame`` is sampled low, so consecutive
-packets need at least one cycle of ``ev_frame`` low between them.
+packets need at least one cycle of ``ev_frame`` low between them. A frame with
+no word is ignored.
 
 Word 0 of each packet is the header.
 
@@ -217,10 +218,15 @@ must keep every event within 21 cycles of its issue slot. Formally, with
 the issue slot ``s(k) = max(a(k), s(k-1) + 32)``, the contract is
 ``s(k) - a(k) <= 21``. An event that waits longer at the parser than 24
 cycles (the 21 cycles plus 3 cycles of clock-crossing uncertainty) is still
-processed and is counted in ``RATE_ERRORS``. At 3.1 million events per
+processed and is counted in ``RATE_ERRORS``. For an event that arrives while
+four earlier packets still wait in the FIFO, only its wait after the parser
+takes it counts. At 3.1 million events per
 second, which is below the issue rate, a digitizer that sends its events
 evenly spaced keeps to the contract, and so does one that queues two events
-back to back at most and then sends one every 32 ``ev_clk`` cycles.
+back to back at most and then sends one every 32 ``ev_clk`` cycles. The
+contract and the latency limit assume that ``ev_frame`` falls in the cycle
+after an event's last word. Each further cycle with ``ev_frame`` high delays
+the event by one cycle.
 
 Configuration packets share the input bus. Each configuration packet delays
 the next event by its own length on the bus, which the contract counts like
@@ -325,7 +331,8 @@ event and abort records is free.
 Address map
 -----------
 
-Configuration addresses are 16-bit word addresses. Writes and reads of the
+Configuration addresses are 16-bit word addresses. Consecutive addresses
+wrap from ``0xFFFF`` to ``0x0000``. Writes and reads of the
 matrix, the gate program, the class table, the charge table and the vertex
 banks go to the shadow set (see `Shadow sets and commit`_).
 
@@ -356,7 +363,8 @@ banks go to the shadow set (see `Shadow sets and commit`_).
      - single
    * - ``0x1000``-``0x1FFF``
      - Vertex banks, unit u, record r, word w at
-       ``0x1000 + 256u + 4r + w`` (r from 0 to 31, w from 0 to 3)
+       ``0x1000 + 256u + 4r + w`` (r from 0 to 31, w from 0 to 3).
+       Offsets ``0x80`` to ``0xFF`` of a unit are outside the map.
      - shadow
 
 A write to an address outside these ranges, to a read-only register, or to a
@@ -405,7 +413,8 @@ Registers
      - ``RATE_ERRORS``
      - R
      - 0
-     - Events that broke the input rate contract, saturating at 255
+     - Events that waited more than 24 cycles at the parser, including those
+       behind a packet that holds it, saturating at 255
    * - ``0x06``
      - ``LATE_COUNT``
      - R
@@ -610,6 +619,9 @@ lowest-numbered terminal node whose result is 1, or 0 when there is none.
 The charge table word of class c holds the direction in bits 9:8 and the
 amplitude code in bits 7:0. Class 0 is never charged.
 
+Reads return the reserved and unused bits of gate program, class table and
+charge table words as 0.
+
 After reset, every gate program, class table and charge table word of both
 sets is 0, so every event has class 0.
 
@@ -626,7 +638,8 @@ written set and events before it keep the old one.
 The old active set becomes the shadow, but events in flight and sorts filed
 but not yet charged may still use it. The shadow is free when no event of
 that set is in the pipeline and no slot holding a sort of that set is waiting
-for its drop. ``STATUS`` bit 0 reports it. A write to a shadow that is not
+for its drop. ``STATUS`` bit 0 reports it. A sort waits for its drop until
+that drop's strobe point. A write to a shadow that is not
 free holds the parser until it is free, and a hold at full event rate fills
 the input FIFO, so you must wait for ``STATUS`` bit 0 after a commit before
 writing the new shadow. With a drop delay of D drops the shadow is free about
@@ -639,14 +652,16 @@ Vertex-bank requests
 
 Each unit's vertex bank is read in every cycle of an edge pass, and the edge
 pass always has priority. A write or read of a bank waits in the unit for a
-cycle outside an edge pass. Writes of words 0 to 2 of a record are collected
+cycle outside an edge pass. With an event every 32 cycles, no bank cycle is
+free, and the request waits for a gap in the events. Writes of words 0 to 2 of a record are collected
 in the unit. The write of word 3 moves the whole record into a one-entry
 request buffer, and a read takes the same buffer. ``STATUS`` bit 1 is set
 while any unit's buffer is full.
 
 Any write or read to a unit whose buffer is full, words 0 to 2 included, is
 rejected and counted in ``REQUEST_ERRORS``, and so is a commit while any
-buffer is full.
+buffer is full. A rejected read word returns 0 in the read-back record and
+counts once.
 You must therefore write each record as one packet of four words in order
 and wait for ``STATUS`` bit 1 to clear before the next record of the same
 unit and before a commit. A read of a vertex bank holds the parser until the
@@ -661,13 +676,21 @@ Drop timeline
 The drop counter D counts synchronised rising edges of ``drop_sync`` modulo
 1024. A write to ``DROP_COUNTER`` loads it, clears the whole ring of 1,024
 slots (1,024 cycles), and then enables filing. Until the first load, and
-while a ring clear runs, events are reported with status 3.
+while a ring clear runs, events are reported with status 3. No drop is
+charged while a ring clear runs.
 
 For each event, the filing time is ``t = time stamp + DROP_DELAY`` modulo
 2^16, the slot is ``s = t[15:6]`` and the break-off phase is ``p = t[5:1]``
-in 32nds. The event is late when ``(s - D) mod 1024`` is below 2 or above
-``MAX_DELAY``, where D is the counter value when its filing starts. A late
-event is counted in ``LATE_COUNT`` and is not filed.
+in 32nds. The event is late when its distance ``(s - D) mod 1024`` is below
+2 or above ``MAX_DELAY``, where D is the counter value when its filing starts.
+A filing starts at the clock edge five cycles before the one that launches its
+record header, when no other record delays the header. A drop sync edge at
+that clock edge counts in D, and its drop's slot is read after the filing. A
+late event is counted in ``LATE_COUNT`` and is not filed.
+
+An event whose drop passed k drops ago has distance 1024 - k, so set
+``MAX_DELAY`` to the drop delay in whole drops plus a small margin. At 1023 an
+event one drop late is filed one revolution later.
 
 A slot holds one of: empty, unsorted (class 0 events only), aborted, or a
 sort of class c from set k, together with the earliest and latest phase of
@@ -712,7 +735,8 @@ at once, and the slot of the new drop is read and cleared after the filing
 ends, so that the charge sees any abort set by that filing. ``CHARGE_DELAY``
 must be at least 8 cycles for this reason, and consecutive drop sync edges
 must be at least ``CHARGE_DELAY`` + 8 cycles apart. ``CHARGE_DELAY`` reads back
-as written, and a value below 8 acts as 8.
+as written, and a value below 8 acts as 8. Each drop uses the ``CHARGE_DELAY``
+in force at its synchronised edge.
 
 After every reset the ring is cleared (1,024 cycles) with the charge outputs
 at 0.
@@ -733,6 +757,10 @@ The outcome wherever two requests meet on one resource:
        ``PHASE_WINDOW``, ``DROP_COUNTER``, ``SORT_MODE`` and the segment table
        travel down the pipeline to do so. Writes to shadow sets cannot meet
        events.
+   * - A read of an ordered register and an earlier write to it that still
+       waits for its events
+     - The read returns the value before the write. A read of segment words
+       returns every earlier write.
    * - A ``SORT_MODE`` write and slots filed before it
      - Slots keep what they hold. Only filings of later events use the new
        mode, so a slot filed twice in purity mode and once more in
@@ -774,7 +802,11 @@ the command in the FIFO are lost. Events already issued to the pipeline,
 the configuration, the counters, the drop timeline and the result bus are not
 affected. ``STATUS`` bit 6 is high while the reset runs. A packet whose
 ``ev_frame`` rises 32 or more ``ev_clk`` cycles after the last word of the
-``INPUT_RESET`` write is captured. One that starts earlier may be lost.
+``INPUT_RESET`` write is captured. One that starts earlier may be lost. The 32
+cycles hold when no earlier packet waits in the FIFO or holds the parser at
+the write's last word, and otherwise count from the moment the parser reaches
+the write. A packet lost this way is not counted. Later words of the same write packet
+still take effect.
 
 Errors and the fault pin
 ------------------------
