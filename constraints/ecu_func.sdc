@@ -25,11 +25,8 @@ if {![info exists ::env(SDC_WITHOUT_DRIVERS)]} {
 }
 set_load 0.03 [all_outputs]
 
-# Capacitance limit
-# The platform's copy of the bank's Liberty, which sign-off reads, limits the
-# read data to 6.4e-14 pF, a unit slip for the PDK's 0.064 pF. Those pins are
-# listed as macro pins and held to this design limit, the kit's default for
-# a cell. The flow reads the PDK's copy and keeps them within 0.064 pF.
+# Capacitance limit, the kit's default for a cell. The bank's read data pins
+# keep their own Liberty limit of 0.064 pF.
 set_max_capacitance 0.3 [current_design]
 
 # Port budgets

@@ -58,10 +58,6 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.li
 name = "fast_1p32V_m40C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-[[timing.macro_pin]]
-name = ["u_vbank.g_64x64.u_sram/A_DOUT*"]
-reason = "the platform's Liberty of the bank limits its read data to 6.4e-14 pF, a unit slip for the PDK's 0.064 pF; the SDC's design limit holds them"
-
 # Scan, inserted by the flow
 [[inserted]]
 hold = { scan_en = 0 }
