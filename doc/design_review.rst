@@ -547,9 +547,11 @@ is below with its fix.
      - "A charged drop holds exactly one event" fails for a late event in
        the same drop, which is not filed
      - low
-     - The text says exactly one filed event, and that late events are not
-       filed in either mode
-     - reading
+     - The text says exactly one filed event. From release 1.4 a late event
+       aborts the sorts that its filing would abort in every slot whose drop
+       has not been read (DR-49), so a charged drop can still hold a late
+       event only when that drop was read before the event's filing
+     - reading; ``+test=single_cell`` from release 1.4
    * - DR-42
      - No test set ``SORT_MODE`` before a mid-traffic ``rst_n``
      - low
@@ -634,3 +636,61 @@ address bit, and the ECO adds five flops: ``u_dropt.single_cell`` and bit 2 of
 each entry's register field. Each entry's new bit hangs on its own gated leaf
 and ``single_cell`` on a free-running leaf, each of which stays within the
 fanout limit.
+
+Repairs of release 1.4
+----------------------
+
+Release 1.4 carries three repairs in one layout run, built from the frozen
+sources patched in order by ``eco/single_cell_mode.patch`` and
+``eco/release14_repairs.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-48
+     - A segment write held the parser until every event issued before it
+       had left the transform's multiplier, because ``xform`` took one word
+       at a time. An event 33 cycles behind a write of eight segment words
+       came out 135.7 cycles after its last word, 29 cycles late, and was
+       counted in ``RATE_ERRORS``
+     - high
+     - ``xform`` queues up to eight segment words with their event count.
+       A word lands once the counted events have read its parameter's
+       segments, earliest deadline first, and the parser goes on after 2
+       cycles a word. A ninth waiting word holds the parser, as the interface
+       specification (Input rate) states
+     - ``+test=config`` (segment writes behind events, both cases of the
+       issue, read after write); run 23
+   * - DR-49
+     - A late event aborted nothing, so a drop whose sort was filed before
+       it was charged with the late event's cell of another class in it
+     - high
+     - A late event aborts as a filing would in those of its slots whose
+       drop has not been read: the slots at distance 1 and 2, and slot D
+       when the edge that counted D fell on the filing's first clock edge.
+       It still stores no key
+     - ``+test=drops`` (late events in sorted and neighbouring slots, an
+       edge swept over the filing start) and ``+test=single_cell``; run 23
+   * - DR-50
+     - The tile's sign-off held the vertex banks' read data to the SDC's
+       0.3 pF under a ``[[timing.macro_pin]]`` entry whose reason, a unit
+       slip in the Liberty that sign-off reads, was false
+     - medium
+     - The entry is gone, so sign-off holds the pins to the kit's 0.064 pF.
+       The routed tile's worst read-data load is 14.03 fF at the slow
+       corner, so its flow needed no repair
+     - sign-off electrical of ``ecu``, run 23
+
+The first queue of DR-48 collapsed after each landed word and chose the
+word through a chain of 64 priority steps. Placed in run 22, a trial build
+of the chip, it came to -2.080 ns on ``entry_data`` at the slow corner. The
+queue that ships keeps each word in a fixed entry, judges the entries a
+cycle ahead and picks among them with an age matrix. Run 22's second build
+with it placed at -0.105 ns before the tree, with the transform's input as
+the worst path, and routed at +0.145 ns.

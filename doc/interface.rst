@@ -235,8 +235,9 @@ word, in up to 9 cycles for a write of registers, gate program, class or
 charge words and up to 17 cycles for a write of matrix or segment words, so
 the FIFO keeps up as long as packets of any kind start at most once every 32
 ``ev_clk`` cycles on average. Up to four writes to ``DROP_DELAY``,
-``MAX_DELAY``, ``PHASE_WINDOW``, ``DROP_COUNTER`` and ``SORT_MODE`` can wait
-for their place in the event order without holding the parser. Reads, writes to a shadow that
+``MAX_DELAY``, ``PHASE_WINDOW``, ``DROP_COUNTER`` and ``SORT_MODE``, and up to
+eight segment words, can wait for their place in the event order without
+holding the parser. Reads, writes to a shadow that
 is not free and vertex-bank reads hold the parser, as their sections say.
 
 The input FIFO holds 32 words. A packet that arrives while the FIFO is full
@@ -699,8 +700,7 @@ the events filed in it. The sort key of an event is 0 for class 0 and
 and is either aborted or holds a different key. In single-cell mode
 (``SORT_MODE`` bit 0 set), slot n conflicts with the event whenever it is not
 empty, whatever it holds, so that a charged drop holds exactly one filed
-event. Late events are not filed and abort nothing in either mode. The mode
-that counts is the one in force when the event's filing starts. With W the
+event. The mode that counts is the one in force when the event's filing starts. With W the
 phase window, filing the event into slot s does the following:
 
 * Abort slot s when slot s conflicts, or slot s-1 conflicts and its latest
@@ -717,6 +717,15 @@ held a sort reported with status 0 sends an abort record and counts in
 ``ABORT_COUNT``. The abort records of one filing come in the order s-1, s,
 s+1. A ring clear after a counter load sends no abort record. The event's own record has status 1 when slot s is aborted
 after its filing, else status 0.
+
+A late event is not filed, but it aborts as a filing would in those of its
+three slots whose drop has not been read. For an event at distance 0 or 1
+these are the slots at distance 1 and 2. For any late event slot D counts as
+well when the drop sync edge that counted D fell on the filing's first clock
+edge, because D's slot is then read after the filing. A slot that the event
+does not abort keeps what it holds. The aborts send abort records and count in
+``ABORT_COUNT``, and the event's own record has status 2. This holds in both
+modes.
 
 At each synchronised drop sync edge, D is incremented and slot D is read and
 cleared, whatever it holds. The synchronised edge is the clock edge at which

@@ -79,11 +79,18 @@ Control and in-order writes
 ``cfg`` executes the configuration packets that the parser accepts. Writes to
 shadow sets go straight to their units. Writes to the segment table and to
 ``DROP_DELAY``, ``MAX_DELAY``, ``PHASE_WINDOW``, ``DROP_COUNTER`` and, from
-release 1.3, ``SORT_MODE`` carry the count of events issued before them, and are applied when the unit that holds
-the register has finished that many events. ``xform`` counts events that
-leave its multiplier, ``dropt`` counts events that it has filed or rejected
-(``event_done``). The segment table is written in a cycle in which ``xform``
-does not read it.
+release 1.3, ``SORT_MODE`` carry the count of events issued before them.
+``dropt`` applies a register write when it has filed or rejected that many
+events (``event_done``).
+
+``xform`` holds up to eight segment words in a queue and writes each one, in
+a cycle in which no event reads the table, once the events counted in it have
+read the segments of its parameter. The next event reads those segments at
+least 31 cycles later. The queue writes the word with the earliest deadline
+first: words behind fewer events, then by parameter, then the oldest, which
+keeps two writes to one word in order. With at most eight words waiting,
+every word lands in time. A ninth word holds the parser until an entry is
+free, and a read of segment words waits until the queue is empty.
 
 ``cfg`` holds up to four ordered writes in a queue, each with its event
 count, and releases the head in the cycle after the matching ``event_done``,
