@@ -188,9 +188,9 @@ ci-views-bad: $(ECU)/6_final.odb
 early-ecu: $(ECU)/4_place.odb
 	signoff run signoff/ecu.toml --early $(ECU)/4_place.odb
 
+include flow/src.mk
 -include flow/gsc/gsc.mk
 -include flow/gsc/stream.mk
--include flow/gsc/eco1.mk
 include flow/measure.mk
 include flow/scan_flush.mk
 include flow/board_timing.mk
@@ -201,10 +201,10 @@ include flow/handoff.mk
 test:
 	THREADS=$(THREADS) scripts/run_tests.sh
 
-# Routed pictures of the shipped chip (ECO 1) and the tile for the documents
+# Routed pictures of the chip and the tile for the documents
 .PHONY: picture
-picture: $(GSC_ECO)/final.odb $(ECU)/6_final.odb
-	env PICTURE_DB=$(GSC_ECO)/final.odb PICTURE_PNG=doc/images/gsc_routed.png \
+picture: $(GSC)/final.odb $(ECU)/6_final.odb
+	env PICTURE_DB=$(GSC)/final.odb PICTURE_PNG=doc/images/gsc_routed.png \
 	    $(OPENROAD) -log $(GSC)/logs/picture.log scripts/layout_picture.tcl
 	env PICTURE_DB=$(ECU)/6_final.odb PICTURE_PNG=doc/images/ecu_routed.png \
 	    $(OPENROAD) -log $(ECU)/logs/picture.log scripts/layout_picture.tcl
@@ -218,9 +218,9 @@ signoff:
 # Four-state check that no output is unknown once reset has acted, and its
 # bad case, a run with the reset left out, which must fail
 .PHONY: xcheck xcheck-bad
-xcheck:
-	scripts/xcheck.sh
+xcheck: $(SRC)/design.json
+	XCHECK_SOURCES=$(SRC) scripts/xcheck.sh
 
-xcheck-bad:
-	@if scripts/xcheck.sh +skip_reset; then echo "xcheck-bad: the check passed a chip that was never reset"; exit 1; fi
+xcheck-bad: $(SRC)/design.json
+	@if XCHECK_SOURCES=$(SRC) scripts/xcheck.sh +skip_reset; then echo "xcheck-bad: the check passed a chip that was never reset"; exit 1; fi
 	@echo "xcheck-bad: the check failed without a reset, as it must"

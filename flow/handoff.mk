@@ -3,14 +3,14 @@
 HANDOFF ?= $(BUILD_ROOT)/handoff
 HANDOFF_WORK ?= $(BUILD_ROOT)/handoff_work
 
-# Inputs left by make signoff, the ECO chip that ships
+# Inputs left by make signoff
 # The SPEF files are sign-off's own extraction, on which timing was closed.
-HANDOFF_GSC_ODB ?= $(BUILD_ROOT)/gsc_eco1/final.odb
-HANDOFF_GSC_GDS ?= $(BUILD_ROOT)/gsc_eco1/final.gds
+HANDOFF_GSC_ODB ?= $(BUILD_ROOT)/gsc/final.odb
+HANDOFF_GSC_GDS ?= $(BUILD_ROOT)/gsc/final.gds
 HANDOFF_ECU_ODB ?= $(BUILD_ROOT)/ecu/6_final.odb
 HANDOFF_ECU_GDS ?= $(BUILD_ROOT)/ecu/6_final.gds
 HANDOFF_ECU_VIEWS ?= $(BUILD_ROOT)/ecu/views
-HANDOFF_GSC_PARASITICS ?= $(BUILD_ROOT)/signoff/gsc_eco1/parasitics
+HANDOFF_GSC_PARASITICS ?= $(BUILD_ROOT)/signoff/gsc/parasitics
 HANDOFF_ECU_PARASITICS ?= $(BUILD_ROOT)/signoff/ecu/parasitics
 HANDOFF_CORNERS ?= $(CORNERS)
 HANDOFF_MODES ?= func shift
@@ -259,7 +259,7 @@ handoff-check-bad: $(HANDOFF)/MANIFEST.tsv
 # They are read from the records of make handoff on an empty folder, make
 # handoff again, make handoff-check-bad and make handoff-compare on one build.
 HANDOFF_TABLES ?= doc/handoff_tables.rst
-HANDOFF_GSC_SIGNOFF ?= $(BUILD_ROOT)/signoff/gsc_eco1
+HANDOFF_GSC_SIGNOFF ?= $(BUILD_ROOT)/signoff/gsc
 HANDOFF_ECU_SIGNOFF ?= $(BUILD_ROOT)/signoff/ecu
 handoff_TABLES = python3 scripts/handoff_tables.py --handoff $(HANDOFF) \
     --folder-name $(patsubst $(BUILD_ROOT)/%,build/%,$(HANDOFF)) \

@@ -36,7 +36,6 @@ ecu_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist
 ecu_BLACKBOXES :=
 
 gsc_TOP := gsc
-gsc_FILES ?= $(call design_files,design.json)
 gsc_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist \
               RM_IHPSG13_1P_1024x16_c2_bm_bist
 gsc_PAD_LIB := $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib

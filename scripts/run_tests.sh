@@ -60,18 +60,11 @@ collect_background() {
     background=()
 }
 
-# Patched copy of the sources for the ECO chip, and a patch that must not apply
-run_test eco1_src make eco1-src
-run_test eco1_patch_bad_case make eco1-patch-bad
+# Patched copy of the chip's sources, and a patch that must not apply
+run_test src make src
+run_test src_patch_bad_case make src-patch-bad
 
 # Sign-off on the sources: lock, design description, bench runs and mutants
-# The ECO configuration reads its frozen table from the ECO build, which CI
-# does not make. CI runs no layout check, so a table without exceptions
-# stands in.
-printf '[frozen]\nstart = "build/gsc/final.odb"\nkeep = ["ports"]\nreason = "CI runs no layout check"\n' \
-    > build/gsc_eco1/frozen.toml
-run_test_background signoff_gsc_eco1_function signoff run signoff/gsc_eco1.toml --only lock,design,bench,mutants \
-    -j "$threads" --out build/signoff/ci_gsc_eco1
 run_test_background signoff_gsc_function signoff run signoff/gsc.toml --only lock,design,bench,mutants \
     -j "$threads" --out build/signoff/ci_gsc
 run_test_background signoff_ecu_function signoff run signoff/ecu.toml --only lock,design,bench,mutants \
@@ -80,7 +73,6 @@ run_test_background signoff_ecu_function signoff run signoff/ecu.toml --only loc
 # Four-state reset check and its bad case
 run_test xcheck make xcheck
 run_test xcheck_bad_case make xcheck-bad
-run_test xcheck_gsc_eco1 make xcheck XCHECK_SOURCES=build/gsc_eco1/src
 
 # Tile flow through placement, its checks and their bad cases
 run_test flow_ecu make ci-flow THREADS="$threads"
@@ -92,8 +84,6 @@ run_test early_ecu signoff run signoff/ecu.toml --early build/ecu/4_place.odb \
 run_test views_ecu make views-ecu THREADS="$threads"
 run_test views_ecu_bad_case make ci-views-bad THREADS="$threads"
 run_test synth_gsc make synth-gsc THREADS="$threads"
-run_test synth_gsc_eco1 make synth-gsc-eco1 THREADS="$threads"
-run_test eco1_cones_bad_case make eco1-cones-bad THREADS="$threads"
 run_test early_gsc_signoff signoff run signoff/gsc.toml --early build/gsc/synth.v \
     --out build/signoff/ci_gsc_early
 

@@ -3,9 +3,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# XCHECK_SOURCES names a patched copy of the sources (an ECO's) in place of the checkout's
-sources=${XCHECK_SOURCES:-.}
-out=build/xcheck${XCHECK_SOURCES:+_$(basename "$(dirname "$sources")")}
+# The chip is built from the patched copy of its sources that make src writes
+sources=${XCHECK_SOURCES:?XCHECK_SOURCES names the patched copy of the sources}
+out=build/xcheck
 mkdir -p "$out"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -1,7 +1,7 @@
-# GSC chip level, release 1.2
+# GSC chip level, release 1.4, built from the patched copy of the sources
 
 include = ["signoff/gsc.limits.toml", "signoff/gsc_chip.toml"]
-design = "design.json"
+design = "build/src/design.json"
 
 [files]
 synth = "build/gsc/synth.v"

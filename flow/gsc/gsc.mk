@@ -12,7 +12,7 @@ gsc_SESSION_INPUTS := flow/gsc/settings.tcl $(GSC_ECU_VIEWS)/ecu.lef $(gsc_BLOCK
 # Synthesis, by flow/synth.tcl
 # The tile comes from its Liberty view alone: read_slang's black box of rtl/ecu.v carries the module's local
 # parameters, which the Liberty cell lacks, and Yosys stops on the mismatch.
-gsc_SYNTH_FILES = $(filter-out rtl/ecu.v,$(gsc_FILES))
+gsc_SYNTH_FILES = $(filter-out %/rtl/ecu.v,$(gsc_FILES))
 gsc_synth_INPUTS = $(gsc_FILES) flow/synth.tcl $(call cell_lib,slow) $(gsc_MACRO_LIBS) \
     $(GSC_ECU_VIEWS)/ecu_$(slow_CELLS).lib
 gsc_synth_ENV = LEVEL=gsc TOP=$(gsc_TOP) OUT_DIR=$(GSC) RTL_FILES='$(gsc_SYNTH_FILES)' \
