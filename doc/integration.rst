@@ -10,25 +10,18 @@ own views so that the chip can be timed and checked with it as a macro.
 What is signed off
 ------------------
 
-Release 1.2 is signed off at both levels on run 16, one ``make signoff``
-from an empty folder: ``signoff run`` judged SIGNOFF PASS at the tile (28
-checks), and at the chip 29 checks passed and the record of sign-off's
-figures was renewed for the chip's new setup slack, after which ``signoff
-run --release`` passed at both levels on the same build. Run 17 built the
-release commit again from an empty folder and gave SIGNOFF PASS at both
-levels with the same figures. The checks cover
+Release 1.4 is signed off on run 23, one ``make signoff`` from an empty
+folder: ``signoff run`` judged SIGNOFF PASS at the tile and at the chip, and
+then with ``--release`` at both on the same build. The chip is built from
+the frozen sources patched in order by ``eco/single_cell_mode.patch``
+(single-cell sort mode, release 1.3) and ``eco/release14_repairs.patch``
+(the repairs of release 1.4), and laid out in one run. The checks cover
 function, equivalence with the RTL, timing in the functional and scan shift
 modes at three corners, electrical limits, clocks, power and drop, layout
 rules, LVS and antennas, the tiles' input pins included. The project's own
 measurements cover what sign-off does not judge, and all of them pass.
-Release 1.3, the same chip with single-cell sort mode made as an ECO, is
-signed off on run 21, one ``make signoff`` from an empty folder: SIGNOFF PASS
-at the tile, at the release 1.2 chip rebuilt unchanged and at the ECO chip,
-whose frozen-layout check passed on its listed exceptions only, and then
-with ``signoff run --release`` at all three on the same build (see Making a
-change as an ECO). The ECO chip is the one that ships. Nothing has been
-built in silicon. The figures of this guide that name an earlier run were
-not measured again.
+Nothing has been built in silicon. The figures of this guide that name an
+earlier run were not measured again.
 
 Views
 -----
@@ -301,7 +294,7 @@ Board timing
      - a level, read at the host's own pace
 
 In run 16 the result and charge outputs meet these budgets at all three
-corners (GSC board timing sheet, Figures of run 21, where they still pass).
+corners (GSC board timing sheet, Figures of run 23, where they still pass).
 
 Configuration load order
 ------------------------
@@ -392,44 +385,24 @@ hold whatever the SRAMs held at power-up. You must write the whole of set A
 before any later commit. The GSC interface specification (Shadow sets and
 commit, Vertex-bank requests, Drop timeline) gives the rules behind each wait.
 
-Making a change as an ECO
--------------------------
+Changing the chip after a release
+---------------------------------
 
-Once a release is signed off, its databases are frozen, and a later change is
-made on the routed chip rather than by building it again. Release 1.3's
-single-cell sort mode is made this way (ECO 1), and a later change follows
-the same steps:
+The sources in ``rtl/``, ``model/`` and ``tb/`` stay as they were frozen at
+release 1.2. Every later change is a patch in ``eco/``, written against the
+sources as the patches before it leave them. ``make src`` copies the three
+folders under ``build/src``, applies the patches in order with no fuzz, and
+stops when one does not apply. The chip's synthesis, its bench and its
+sign-off configuration ``signoff/gsc.toml`` read that copy. The tile's RTL is
+read in place.
 
-1. Write the RTL, model and bench change as a patch in ``eco/``
-   (``eco/single_cell_mode.patch``). ``make`` copies ``rtl/``, ``model/``
-   and ``tb/`` under ``build/gsc_eco1/src``, applies the patch with no
-   fuzz, and stops when it does not apply. The release's sources and scripts
-   stay as they are, so ``make`` still builds the release chip under
-   ``build/gsc``.
-2. Synthesise the patched copy with the release's own script. That netlist
-   is the ECO configuration's ``files.synth``.
-3. ``flow/gsc/eco_cones.py`` finds the changed endpoints (flop inputs,
-   clock-gate enables, SRAM and tile inputs) by comparing generic netlists
-   of both RTLs before ABC, where unchanged logic keeps its structure. It
-   copies each changed endpoint's cone from the patched netlist and reuses a
-   release net only where it is structurally equal or proved equal by ABC.
-   No tool here computes a functional patch.
-4. ``flow/gsc/eco_function.tcl`` edits the release's final database: it
-   makes the copied cells, reconnects the endpoints, sweeps the release
-   logic that then drives nothing, hangs each new load on the nearest net of
-   its driver's buffer tree (a clock load on a leaf), stitches each new flop
-   into the chain of the nearest flop, buffers and sizes the touched nets,
-   legalizes with every start cell locked, routes the touched nets
-   incrementally, repairs antennas and puts the fill back. It stops when a
-   start cell would move.
-5. ``flow/gsc/eco_timing.tcl`` repairs setup and hold on the extracted
-   parasitics when the chip misses the ECO's slack goals, with the release's
-   nets held, and the release's stream steps make the filled, sealed GDS.
-6. Sign the patched chip off with ``signoff/gsc_eco1.toml``. It includes the
-   chip's limits unchanged, names the patched netlist, RTL and bench, and
-   has a ``[frozen]`` table with the release's final database as its start,
-   keeping ports, pins, pin order, outline, placement and clock tree. The
-   stages list every cell that they removed and every flop that they added,
-   and the table's ``except`` list is written from that list. Its goals
-   bound the cells added and removed and the nets routed again by the
-   cones' size, and keep the slack within 10 ps of the release's.
+A change can then be laid out again from the patched sources, as release 1.4
+is, or carried into the routed database of a release as an ECO, as release
+1.3 was. The ECO stages (``flow/gsc/eco1.mk``, ``flow/gsc/eco_*.tcl``,
+``flow/gsc/eco_cones.py``, ``scripts/eco_frozen.py``) and their sign-off
+configuration ``signoff/gsc_eco1.toml`` stay in the tree, but the build and
+CI no longer run them. They run at commit ``02235a0``, the flow of release 1.3, where
+``make stream-gsc-eco1`` copies the cones of the patched netlist into release
+1.2's final database, legalizes, routes and repairs them, and
+``signoff/gsc_eco1.toml`` signs the result off against a frozen table of the
+release's layout.

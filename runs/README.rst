@@ -242,6 +242,30 @@ figure. The records beside this table give cause and fix.
      - 0 (sign-off drc), 0 (router)
      - 496,516
 
+   * - 22
+     - ``ecu``, ``gsc``
+     - trial builds of the release 1.4 sources in the working checkout: the
+       first segment queue placed at -2.080 ns and was stopped; the second
+       routed, and sign-off passed every layout and timing group but drc
+       (kit SRAM pins inside the tiles, with no tile run beside it), lvs and
+       levels (no tile run) and the bench goals (old bench)
+     - +0.145 (flow and sign-off)
+     - 0.000
+     - 0.034 fast (sign-off)
+     - 0
+     - 0 (router)
+     - 533,010
+   * - 23
+     - ``ecu``, ``gsc``
+     - clean ``make signoff`` of ``45f6ca4``, release 1.4: SIGNOFF PASS at
+       both levels, and with ``--release``; own measurements pass
+     - +0.416 (sign-off)
+     - 0.000
+     - 0.033 fast (sign-off)
+     - 0
+     - 0 (sign-off drc), 0 (router)
+     - 531,175
+
 Records: ``r01_first_synthesis.rst``, ``r02_tile_height.rst``,
 ``r03_chip_placement.rst``, ``r04_bench_latency.rst``,
 ``r05_chip_congestion.rst``, ``r06_tile_route.rst``, ``r07_tile_scan.rst``,
@@ -250,5 +274,5 @@ Records: ``r01_first_synthesis.rst``, ``r02_tile_height.rst``,
 12 and 13 with their trials), ``r14_release.rst`` (runs 14 and 15 with
 their trials), ``r16_release12.rst`` (runs 16 and 17, release 1.2), ``r18_release13.rst``
 (runs 18 to 20, the ECO's trials), ``r21_release13.rst`` (run 21,
-release 1.3). Short excerpts of the sign-off
+release 1.3), ``r23_release14.rst`` (runs 22 and 23, release 1.4). Short excerpts of the sign-off
 reports are in ``excerpts/``.

@@ -19,21 +19,26 @@ ecu,wire_length_um,222689
 gsc,bench_event_interval_cycles,32
 gsc,bench_events_dropped,0
 gsc,bench_latency_cycles,128
+gsc,bench_single_cell_event_interval_cycles,32
+gsc,bench_single_cell_events_dropped,0
+gsc,bench_single_cell_latency_cycles,128
+gsc,bench_single_cell_workload_end_ns,597045
+gsc,bench_single_cell_workload_start_ns,500115
 gsc,bench_workload_end_ns,179345
 gsc,bench_workload_start_ns,82415
-gsc,cell_area_um2,493651
+gsc,cell_area_um2,531175
 gsc,core_area_um2,3.05878e+06
 gsc,die_area_um2,5.89033e+06
-gsc,excepted_endpoints,598
+gsc,excepted_endpoints,610
 gsc,exceptions,15
-gsc,hold_slack_ns,0.025201
+gsc,hold_slack_ns,0.0333
 gsc,max_delays_ns,10
 gsc,period_ns,10
-gsc,power_mw,67.439
-gsc,setup_slack_ns,0.137652
-gsc,synth_cells,16485
-gsc,timed_endpoints,25915
-gsc,wire_length_um,1.741e+06
+gsc,power_mw,68.5561
+gsc,setup_slack_ns,0.416473
+gsc,synth_cells,17809
+gsc,timed_endpoints,27841
+gsc,wire_length_um,1.85834e+06
 gsc_eco1,bench_event_interval_cycles,32
 gsc_eco1,bench_events_dropped,0
 gsc_eco1,bench_latency_cycles,128
