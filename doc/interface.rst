@@ -722,10 +722,11 @@ A late event is not filed, but it aborts as a filing would in those of its
 three slots whose drop has not been read. For an event at distance 0 or 1
 these are the slots at distance 1 and 2. For any late event slot D counts as
 well when the drop sync edge that counted D fell on the filing's first clock
-edge, because D's slot is then read after the filing. A slot that the event
-does not abort keeps what it holds. The aborts send abort records and count in
-``ABORT_COUNT``, and the event's own record has status 2. This holds in both
-modes.
+edge, because D's slot is then read after the filing. An own slot that the
+event aborts has its phase range widened as by a filing, and a slot that it
+does not abort keeps what it holds. The aborts send abort records and count
+in ``ABORT_COUNT``, and the event's own record has status 2. This holds in
+both modes.
 
 At each synchronised drop sync edge, D is incremented and slot D is read and
 cleared, whatever it holds. The synchronised edge is the clock edge at which
