@@ -41,7 +41,7 @@ of `45f6ca4`.
 | Testbench and reference model, 12 runs | all pass on the patched sources (16 of 16 items, run 23); the new tests of release 1.4 fail on release 1.3's RTL |
 | Tile | SIGNOFF PASS with `--release` (run 23), read data held to 0.064 pF |
 | Chip | SIGNOFF PASS with `--release` (run 23); own measurements all pass |
-| CI (`.ci/run` in a clean clone, empty HOME) | 28 passed, 0 failed in 9 min 16 s at commit `45f6ca4`; later commits change documents and records only |
+| CI (`.ci/run` in a clean clone, empty HOME) | 28 passed, 0 failed in 9 min 16 s at commit `45f6ca4` and in 9 min 17 s at `8047fc7`; later commits change documents only |
 
 ## Release 1.4
 
