@@ -213,31 +213,30 @@ Input rate
 ~~~~~~~~~~
 
 Events issue into the pipeline at most once every 32 cycles. The digitizer
-must keep every event within 21 cycles of its issue slot. Formally, with
-``a(k)`` the cycle at which the last word of event ``k`` is at the pins and
-the issue slot ``s(k) = max(a(k), s(k-1) + 32)``, the contract is
-``s(k) - a(k) <= 21``. An event that waits longer at the parser than 24
-cycles (the 21 cycles plus 3 cycles of clock-crossing uncertainty) is still
-processed and is counted in ``RATE_ERRORS``. For an event that arrives while
-four earlier packets still wait in the FIFO, only its wait after the parser
-takes it counts. At 3.1 million events per
-second, which is below the issue rate, a digitizer that sends its events
-evenly spaced keeps to the contract, and so does one that queues two events
-back to back at most and then sends one every 32 ``ev_clk`` cycles. The
-contract and the latency limit assume that ``ev_frame`` falls in the cycle
-after an event's last word. Each further cycle with ``ev_frame`` high delays
-the event by one cycle.
+must keep every packet within 21 cycles of its issue slot. Formally, with
+``a(k)`` the cycle at which the last word of packet ``k`` (an event or a
+configuration packet) is at the pins and the issue slot
+``s(k) = max(a(k), s(k-1) + 32)``, the contract is ``s(k) - a(k) <= 21``. An
+event that waits longer at the parser than 24 cycles (the 21 cycles plus 3
+cycles of clock-crossing uncertainty) is still processed and is counted in
+``RATE_ERRORS``. For an event that arrives while four earlier packets still
+wait in the FIFO, only its wait after the parser takes it counts. At 3.1
+million events per second, which is below the issue rate, a digitizer that
+sends its events evenly spaced keeps to the contract, and so does one that
+queues two events back to back at most and then sends one every 32
+``ev_clk`` cycles. The contract and the latency limit assume that
+``ev_frame`` falls in the cycle after an event's last word. Each further
+cycle with ``ev_frame`` high delays the event by one cycle.
 
-Configuration packets share the input bus. Each configuration packet delays
-the next event by its own length on the bus, which the contract counts like
-any other arrival. The parser executes a configuration packet after its last
-word, in up to 9 cycles for a write of registers, gate program, class or
-charge words and up to 17 cycles for a write of matrix or segment words, so
-the FIFO keeps up as long as packets of any kind start at most once every 32
-``ev_clk`` cycles on average. Up to four writes to ``DROP_DELAY``,
-``MAX_DELAY``, ``PHASE_WINDOW``, ``DROP_COUNTER`` and ``SORT_MODE``, and up to
-eight segment words, can wait for their place in the event order without
-holding the parser. Reads, writes to a shadow that
+Configuration packets share the input bus. Each configuration packet takes
+an issue slot, as an event does. The parser executes a configuration packet
+after its last word, in up to 9 cycles for a write of registers, gate
+program, class or charge words and up to 17 cycles for a write of matrix or
+segment words, so the FIFO keeps up as long as packets of any kind start at
+most once every 32 ``ev_clk`` cycles on average. Up to four writes to
+``DROP_DELAY``, ``MAX_DELAY``, ``PHASE_WINDOW``, ``DROP_COUNTER`` and
+``SORT_MODE``, and up to eight segment words, can wait for their place in
+the event order without holding the parser. Reads, writes to a shadow that
 is not free and vertex-bank reads hold the parser, as their sections say.
 
 The input FIFO holds 32 words. A packet that arrives while the FIFO is full
