@@ -668,15 +668,20 @@ sources patched in order by ``eco/single_cell_mode.patch`` and
      - ``+test=config`` (segment writes behind events, both cases of the
        issue, read after write); run 23
    * - DR-49
-     - A late event aborted nothing, so a drop whose sort was filed before
-       it was charged with the late event's cell of another class in it
+     - A late event aborted nothing and left no trace in its slot, so a drop
+       was charged with the late event's cell of another class in it or in
+       the drop before it
      - high
-     - A late event aborts as a filing would in those of its slots whose
-       drop has not been read: the slots at distance 1 and 2, and slot D
-       when the edge that counted D fell on the filing's first clock edge.
-       It still stores no key
-     - ``+test=drops`` (late events in sorted and neighbouring slots, an
-       edge swept over the filing start) and ``+test=single_cell``; run 23
+     - A late event acts as a filing would in those of its slots whose drop
+       has not been read: the slots at distance 1 and 2, and slot D when the
+       edge that counted D fell on the filing's first clock edge. It aborts
+       what a filing would abort and widens its own slot's phase range in
+       every case. An empty own slot that it does not abort takes a late
+       cell of its key, which later filings test as a sort of that key and
+       which is never charged
+     - ``+test=drops`` (late events in sorted, empty and neighbouring slots,
+       an edge swept over the filing start) and ``+test=single_cell``;
+       run 25
    * - DR-50
      - The tile's sign-off held the vertex banks' read data to the SDC's
        0.3 pF under a ``[[timing.macro_pin]]`` entry whose reason, a unit

@@ -692,10 +692,12 @@ An event whose drop passed k drops ago has distance 1024 - k, so set
 ``MAX_DELAY`` to the drop delay in whole drops plus a small margin. At 1023 an
 event one drop late is filed one revolution later.
 
-A slot holds one of: empty, unsorted (class 0 events only), aborted, or a
-sort of class c from set k, together with the earliest and latest phase of
-the events filed in it. The sort key of an event is 0 for class 0 and
-``(k, c)`` otherwise. Slot n conflicts with the event when it is not empty
+A slot holds one of: empty, unsorted (class 0 events only), aborted, a sort
+of class c from set k, or the cell of a late event of class c from set k,
+together with the earliest and latest phase of the events filed in it or
+left in it late. The sort key of an event is 0 for class 0 and ``(k, c)``
+otherwise. Unsorted holds key 0, and a sort or a late cell of class c from
+set k holds ``(k, c)``. Slot n conflicts with the event when it is not empty
 and is either aborted or holds a different key. In single-cell mode
 (``SORT_MODE`` bit 0 set), slot n conflicts with the event whenever it is not
 empty, whatever it holds, so that a charged drop holds exactly one filed
@@ -717,15 +719,19 @@ held a sort reported with status 0 sends an abort record and counts in
 s+1. A ring clear after a counter load sends no abort record. The event's own record has status 1 when slot s is aborted
 after its filing, else status 0.
 
-A late event is not filed, but it aborts as a filing would in those of its
-three slots whose drop has not been read. For an event at distance 0 or 1
-these are the slots at distance 1 and 2. For any late event slot D counts as
-well when the drop sync edge that counted D fell on the filing's first clock
-edge, because D's slot is then read after the filing. An own slot that the
-event aborts has its phase range widened as by a filing, and a slot that it
-does not abort keeps what it holds. The aborts send abort records and count
-in ``ABORT_COUNT``, and the event's own record has status 2. This holds in
-both modes.
+A late event is not filed and is never charged, but it acts as a filing
+would in those of its three slots whose drop has not been read. For an event
+at distance 0 or 1 these are the slots at distance 1 and 2. For any late
+event slot D counts as well when the drop sync edge that counted D fell on
+the filing's first clock edge, because D's slot is then read after the
+filing. In those slots it aborts what a filing would abort. When its own
+slot s is among them, the slot's phase range is widened to include p in
+every case, and an empty slot s that it does not abort takes the event's
+cell: a late cell of the event's key, or unsorted for class 0. Later filings
+test a late cell as they test a sort of the same key, but a late cell is
+never charged and sends no abort record. An abort of a sort sends an abort
+record and counts in ``ABORT_COUNT`` as it does for a filing, and the
+event's own record has status 2. This holds in both modes.
 
 At each synchronised drop sync edge, D is incremented and slot D is read and
 cleared, whatever it holds. The synchronised edge is the clock edge at which

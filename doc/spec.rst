@@ -287,11 +287,13 @@ address to registered data.
      - Row n holds drop slot n
      - up to 8
 
-A drop slot is 16 bits: a 6-bit state in bits 15:10 (0 empty, 1 unsorted,
-2 aborted, and ``32 + 16k + c`` for a sort of class c from set k), the
-earliest phase in bits 9:5 and the latest phase in bits 4:0. The set is part
-of the state so that a sort is charged from the charge table of its own
-event's set, even after a commit.
+A drop slot is 16 bits: a 6-bit state in bits 15:10, the earliest phase in
+bits 9:5 and the latest phase in bits 4:0. The state is 0 for empty, 16 for
+unsorted and 32 for aborted. For class c from 1 to 15 of set k, ``16k + c``
+holds a late event's cell and ``32 + 16k + c`` a sort, so a slot is charged
+only when bit 15 is set and the class bits are not 0. The set is part of the
+state so that a sort is charged from the charge table of its own event's
+set, even after a commit.
 
 Clocks, resets and modes
 ------------------------

@@ -5,7 +5,7 @@
 # that copy. The tile's RTL is not patched and is read in place.
 
 SRC := $(BUILD_ROOT)/src
-SOURCE_PATCHES ?= eco/single_cell_mode.patch eco/release14_repairs.patch
+SOURCE_PATCHES ?= eco/single_cell_mode.patch eco/release14_repairs.patch eco/release15_late_cell.patch
 SOURCE_TESTS := +test=single_cell
 SOURCE_COPIED := $(call design_files,design.json) $(wildcard model/*.sv) $(wildcard tb/*.sv tb/*.v) design.json
 gsc_FILES := $(addprefix $(SRC)/,$(call design_files,design.json))

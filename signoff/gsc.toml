@@ -1,4 +1,4 @@
-# GSC chip level, release 1.4, built from the patched copy of the sources
+# GSC chip level, release 1.5, built from the patched copy of the sources
 
 include = ["signoff/gsc.limits.toml", "signoff/gsc_chip.toml"]
 design = "build/src/design.json"
