@@ -42,6 +42,15 @@ source flow/gsc/eco_clock.tcl
 set clock_nets {}
 if {$stage eq "eco1"} { set clock_nets [eco_clock::run] }
 
+# Rebalance the clock trees in either round, when the flops' skew misses
+# The window leaves 0.08 ns of the 0.6 ns allowed for the error of the
+# prediction. The tile's sign-off put its flops 1.177 ns after its clock pin
+# on average at slow, with 0.157 ns of skew (run 24).
+set eco_window 0.52
+set eco_tile_flops {1.09 1.27}
+set skew_before [eco_clock::skew_line]
+if {![llength $clock_nets]} { set clock_nets [eco_clock::balance] }
+
 # Find the SRAM inputs near their slew limit
 # The SRAMs' inputs allow 0.595 ns at slow. In run 13's routed chip a hold
 # delay cell from the tree stage drove u_cmat's A_DIN[43] and a 196 um wire
@@ -193,6 +202,8 @@ read_routed_parasitics $build_dir/$to.spef
 set report [open $report_file w]
 puts $report "before: $before"
 puts $report "after:  [slack_line]"
+puts $report "clock skew before: $skew_before"
+puts $report "clock skew after:  [eco_clock::skew_line]"
 puts $report "nets routed again: [dict size $touched]"
 puts $report "router markers: $markers"
 puts $report "run time [expr {[clock seconds] - $started}] s"
