@@ -281,9 +281,11 @@ proc eco_clock::balance {} {
     # Move each unit with flops outside to the net whose predicted shift
     # lands nearest the middle of what the window allows, with 30 ps to spare
     # A unit below one that moved counts that move, and a unit above one
-    # that moved stays.
+    # that moved stays. A moved unit and the nodes below it are no longer
+    # taps, since their arrivals were taken before the move.
     set nets {}
     set moved {}
+    set stale {}
     foreach item $measured {
         lassign $item unit unit_low unit_high
         set above 0
@@ -311,6 +313,7 @@ proc eco_clock::balance {} {
         set best ""
         foreach tap $taps {
             if {[dict get $room $tap] <= 0 || $tap eq $unit || [dict get $tree $tap] ne [dict get $tree $unit]} continue
+            if {[dict exists $stale $tap]} continue
             set output [clock_balance::output_pin $tap]
             if {[$output getNet] eq [$input getNet]} continue
             set distance [eco_clock::distance $input $output]
@@ -335,6 +338,7 @@ proc eco_clock::balance {} {
                 set pin_best ""
                 foreach tap $taps {
                     if {[dict get $room $tap] <= 0 || $tap eq $unit || [dict get $tree $tap] ne [dict get $tree $unit]} continue
+                    if {[dict exists $stale $tap]} continue
                     set output [clock_balance::output_pin $tap]
                     set distance [eco_clock::distance $pin $output]
                     if {$distance > $reach} continue
@@ -370,6 +374,16 @@ proc eco_clock::balance {} {
         $input disconnect
         $input connect [[clock_balance::output_pin $tap] getNet]
         dict set moved $unit $shift
+        set queue [list $unit]
+        while {[llength $queue]} {
+            set node [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            dict set stale $node 1
+            foreach iterm [[[clock_balance::output_pin $node] getNet] getITerms] {
+                set load [$iterm getInst]
+                if {![$iterm isOutputSignal] && [clock_balance::is_buffer $load]} { lappend queue $load }
+            }
+        }
         puts [format "eco: %s (%.3f to %.3f ns) moved to %s, %.0f um, shift %+.3f ns predicted" \
             [$unit getName] $unit_low $unit_high [$tap getName] $distance $shift]
     }
