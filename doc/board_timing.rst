@@ -226,14 +226,14 @@ before the load ends.
 Limits of this sheet
 --------------------
 
-The tables are static timing figures of run 23's layout (the chip of
-release 1.4) at the pins, and the figures in the text above name the run and the table or report that they
+The tables are static timing figures of run 25's layout (the chip of
+release 1.5) at the pins, and the figures in the text above name the run and the table or report that they
 come from. They leave out the board, so you must add the trace delays and the skew between
 ``ev_clk`` and its data, and between each forwarded clock and its outputs, on
 your own board. No part has been measured. The pulse figures of the
 asynchronous inputs leave out clock jitter.
 
-Figures of run 23
+Figures of run 25
 -----------------
 
 .. include:: board_timing_tables.rst

@@ -699,3 +699,34 @@ queue that ships keeps each word in a fixed entry, judges the entries a
 cycle ahead and picks among them with an age matrix. Run 22's second build
 with it placed at -0.105 ns before the tree, with the transform's input as
 the worst path, and routed at +0.145 ns.
+
+Repairs of release 1.5
+----------------------
+
+Release 1.5 finishes DR-49 in one layout run, built with
+``eco/release15_late_cell.patch`` applied after the two patches above. A
+late event that aborted nothing had left its own slot as it was, so a sort
+filed after it in the next slot could not see the late cell and was charged
+beside it. DR-49 above gives the rule as it now stands. The trial build of
+that run found one fault in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-51
+     - The tree stage balances the register tree by the placement estimate
+       alone. Run 24's routed chip put the flops at 2.018 to 2.874 ns at
+       slow, 0.857 ns of skew against the 0.6 ns target: three flops on an
+       early tree buffer, and leaves three buffers deep
+     - high
+     - Each ECO round measures the flops on the extracted parasitics and,
+       above 0.55 ns of skew, moves each clock gate or tree buffer whose
+       flops lie outside a 0.52 ns window to a net of its own tree predicted
+       to bring them in, or else its flops one by one
+     - own clock report (``measure-clock``); run 25

@@ -372,9 +372,9 @@ the fast chip Liberty.
 
 .. include:: handoff_tables.rst
 
-The generated tables above are from run 23, the chip of release 1.4.
+The generated tables above are from run 25, the chip of release 1.5.
 The paragraphs below that name run 16 or earlier runs describe those runs
-and were not measured again on run 23.
+and were not measured again on run 25.
 
 In run 16 the read-back gives the slacks of sign-off at slow in every case,
 and the session that writes the slow model reports 0.138 ns of setup with

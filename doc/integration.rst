@@ -10,12 +10,13 @@ own views so that the chip can be timed and checked with it as a macro.
 What is signed off
 ------------------
 
-Release 1.4 is signed off on run 23, one ``make signoff`` from an empty
+Release 1.5 is signed off on run 25, one ``make signoff`` from an empty
 folder: ``signoff run`` judged SIGNOFF PASS at the tile and at the chip, and
 then with ``--release`` at both on the same build. The chip is built from
 the frozen sources patched in order by ``eco/single_cell_mode.patch``
-(single-cell sort mode, release 1.3) and ``eco/release14_repairs.patch``
-(the repairs of release 1.4), and laid out in one run. The checks cover
+(single-cell sort mode, release 1.3), ``eco/release14_repairs.patch`` (the
+repairs of release 1.4) and ``eco/release15_late_cell.patch`` (late cells,
+release 1.5), and laid out in one run. The checks cover
 function, equivalence with the RTL, timing in the functional and scan shift
 modes at three corners, electrical limits, clocks, power and drop, layout
 rules, LVS and antennas, the tiles' input pins included. The project's own
@@ -294,7 +295,7 @@ Board timing
      - a level, read at the host's own pace
 
 In run 16 the result and charge outputs meet these budgets at all three
-corners (GSC board timing sheet, Figures of run 23, where they still pass).
+corners (GSC board timing sheet, Figures of run 25, where they still pass).
 
 Configuration load order
 ------------------------
@@ -396,13 +397,16 @@ stops when one does not apply. The chip's synthesis, its bench and its
 sign-off configuration ``signoff/gsc.toml`` read that copy. The tile's RTL is
 read in place.
 
-A change can then be laid out again from the patched sources, as release 1.4
-is, or carried into the routed database of a release as an ECO, as release
-1.3 was. The ECO stages (``flow/gsc/eco1.mk``, ``flow/gsc/eco_*.tcl``,
-``flow/gsc/eco_cones.py``, ``scripts/eco_frozen.py``) and their sign-off
-configuration ``signoff/gsc_eco1.toml`` stay in the tree, but the build and
-CI no longer run them. They run at commit ``02235a0``, the flow of release 1.3, where
-``make stream-gsc-eco1`` copies the cones of the patched netlist into release
-1.2's final database, legalizes, routes and repairs them, and
+A change can then be laid out again from the patched sources, as releases
+1.4 and 1.5 are, or carried into the routed database of a release as an
+ECO, as release 1.3 was. The ECO stages of release 1.3
+(``flow/gsc/eco1.mk``, ``flow/gsc/eco_function.tcl``,
+``flow/gsc/eco_generic.tcl``, ``flow/gsc/eco_place.tcl``,
+``flow/gsc/eco_timing.tcl``, ``flow/gsc/eco_cones.py``,
+``scripts/eco_frozen.py``) and their sign-off configuration
+``signoff/gsc_eco1.toml`` stay in the tree, but the build and CI no longer
+run them. They run at commit ``02235a0``, the flow of release 1.3, where
+``make stream-gsc-eco1`` copies the cones of the patched netlist into
+release 1.2's final database, legalizes, routes and repairs them, and
 ``signoff/gsc_eco1.toml`` signs the result off against a frozen table of the
 release's layout.

@@ -401,10 +401,19 @@ Both sets fit in 0.6 ns only within a window of about 0.3 ns, which the
 placement estimate cannot hit reliably (run 14: 0.453 ns estimated, 0.612 ns
 routed). So the first ECO round measures the skew on the extracted
 parasitics and, above 0.55 ns, moves the mux's buffer onto the trunk or tree
-net predicted to give the least skew (run 15: 0.472 ns). The tester drives every input between
-5 ns and 10 ns after the ``clk`` edge at the pin, so the event inputs' hold
-needs no early clock. The 40 ns shift cycle leaves 30 ns for the pad and the
-path to the first flop.
+net predicted to give the least skew (run 15: 0.472 ns).
+
+Where the mux stays, each ECO round then measures every flop on ``clk`` at
+slow on the extracted parasitics, the input domain's through the mux and
+each tile's 1.09 to 1.27 ns after its pin (the tile's own tree at sign-off).
+Above 0.55 ns it picks a window of 0.52 ns that holds the tiles' flops and
+the most of the others, and moves each clock gate or tree buffer whose
+flops lie outside it to a net of its own tree predicted to bring them in,
+or failing that its flops one by one (run 25: 0.861 ns before the first round, 0.529 ns after).
+
+The tester drives every input between 5 ns and 10 ns after the ``clk`` edge
+at the pin, so the event inputs' hold needs no early clock. The 40 ns shift
+cycle leaves 30 ns for the pad and the path to the first flop.
 
 The event inputs arrive 1.0 ns to 5.0 ns after ``ev_clk`` at its pin. With the
 capture flops at the west pads and a shallow ``ev_clk`` tree, the hold margin

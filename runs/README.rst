@@ -265,6 +265,29 @@ figure. The records beside this table give cause and fix.
      - 0
      - 0 (sign-off drc), 0 (router)
      - 531,175
+   * - 24
+     - ``ecu``, ``gsc``
+     - trial build of the release 1.5 RTL in a clean clone of ``4916ebd``:
+       sign-off passed every group but ``record``; the own clock report
+       missed (0.857 ns of flop skew at slow against 0.6 ns)
+     - +0.418 (flow)
+     - 0.000
+     - 0.024 fast (flow)
+     - 0
+     - 0 (router)
+     - 
+   * - 25
+     - ``ecu``, ``gsc``
+     - clean ``make signoff`` of ``9b64819``, release 1.5: SIGNOFF PASS at
+       both levels, and with ``--release``; own measurements pass, flop
+       skew 0.511 ns func and 0.529 ns shift at slow after the ECO rounds'
+       clock rebalance
+     - +0.445 (sign-off)
+     - 0.000
+     - 0.034 slow, 0.045 fast (sign-off)
+     - 0
+     - 0 (sign-off drc), 0 (router)
+     - 533,490
 
 Records: ``r01_first_synthesis.rst``, ``r02_tile_height.rst``,
 ``r03_chip_placement.rst``, ``r04_bench_latency.rst``,
@@ -274,5 +297,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_tile_height.rst``,
 12 and 13 with their trials), ``r14_release.rst`` (runs 14 and 15 with
 their trials), ``r16_release12.rst`` (runs 16 and 17, release 1.2), ``r18_release13.rst``
 (runs 18 to 20, the ECO's trials), ``r21_release13.rst`` (run 21,
-release 1.3), ``r23_release14.rst`` (runs 22 and 23, release 1.4). Short excerpts of the sign-off
+release 1.3), ``r23_release14.rst`` (runs 22 and 23, release 1.4), ``r25_release15.rst``
+(runs 24 and 25, release 1.5). Short excerpts of the sign-off
 reports are in ``excerpts/``.

@@ -26,19 +26,19 @@ gsc,bench_single_cell_workload_end_ns,597045
 gsc,bench_single_cell_workload_start_ns,500115
 gsc,bench_workload_end_ns,179345
 gsc,bench_workload_start_ns,82415
-gsc,cell_area_um2,531175
+gsc,cell_area_um2,533490
 gsc,core_area_um2,3.05878e+06
 gsc,die_area_um2,5.89033e+06
-gsc,excepted_endpoints,610
+gsc,excepted_endpoints,608
 gsc,exceptions,15
-gsc,hold_slack_ns,0.0333
+gsc,hold_slack_ns,0.034331
 gsc,max_delays_ns,10
 gsc,period_ns,10
-gsc,power_mw,68.5561
-gsc,setup_slack_ns,0.416473
-gsc,synth_cells,17809
-gsc,timed_endpoints,27841
-gsc,wire_length_um,1.85834e+06
+gsc,power_mw,68.538
+gsc,setup_slack_ns,0.44506
+gsc,synth_cells,17871
+gsc,timed_endpoints,27839
+gsc,wire_length_um,1.88547e+06
 gsc_eco1,bench_event_interval_cycles,32
 gsc_eco1,bench_events_dropped,0
 gsc_eco1,bench_latency_cycles,128

@@ -10,76 +10,85 @@ charge outputs. It is built in IHP SG13G2 at 100 MHz, with nine SRAMs in an
 80-pin QFP pad ring, from Verilog to a filled and sealed GDS by the team's own
 Yosys and OpenROAD Tcl flow.
 
-<img src="doc/images/gsc_routed.png" alt="Routed chip of run 23: pad ring, six tiles in the east column, u_seg, u_cmat and u_ring in the west column" width="320">
+<img src="doc/images/gsc_routed.png" alt="Routed chip of run 25: pad ring, six tiles in the east column, u_seg, u_cmat and u_ring in the west column" width="320">
 
-The picture is the routed chip of run 23 (`scripts/layout_picture.tcl`, as
-`make picture` runs it, drawn from run 23's `build/gsc/final.odb`).
+The picture is the routed chip of run 25 (`scripts/layout_picture.tcl`, as
+`make picture` runs it, drawn from run 25's `build/gsc/final.odb`).
 
 ## Status
 
-Release 1.4 is signed off. It carries three repairs in one layout run: a
-segment write no longer holds the parser behind the events before it, a late
-event aborts the sorts that its filing would abort where their drop has not
-been read, and the tile's sign-off holds the vertex banks' read data to the
-kit's 0.064 pF. The chip is built from the frozen sources patched by
-`eco/single_cell_mode.patch` and `eco/release14_repairs.patch` (`make src`),
-with single-cell sort mode as in release 1.3, and signed off with
+Release 1.5 is signed off. A late event now leaves its cell in its slot
+where the slot's drop has not been read, so a sort filed after it in the
+next drop is aborted when the late cell breaks its purity, as a filed cell
+would. The timing ECO rounds now also rebalance the clock trees on the
+routed chip. The chip is built from the frozen sources patched by
+`eco/single_cell_mode.patch`, `eco/release14_repairs.patch` and
+`eco/release15_late_cell.patch` (`make src`) and signed off with
 `signoff/gsc.toml`.
 
-Run 23 was one `make signoff THREADS=8 RECORD=1` from an empty folder in a
-clean clone of commit `45f6ca4` (`runs/r23_release14.rst`): SIGNOFF PASS at
+Run 25 was one `make signoff THREADS=8 RECORD=1` from an empty folder in a
+clean clone of commit `9b64819` (`runs/r25_release15.rst`): SIGNOFF PASS at
 `ecu` (27 checks) and `gsc` (29 checks), and every own measurement passed.
 `signoff run --release` then gave SIGNOFF PASS for both on the same build,
-and `make handoff` built and read back the chip's 22 views. Release 1.4 is
-the commit that holds run 23's records; its flow and design files are those
-of `45f6ca4`.
+and `make handoff` built and read back the chip's 22 views. Release 1.5 is
+the commit that holds run 25's records; its flow and design files are those
+of `9b64819`.
 
 | Item | State |
 | --- | --- |
-| Specification, interface specification, pad list, board timing sheet, integration notes, hand-off guide, review record | written (`doc/`); release 1.4's rules in the interface specification (Input rate, Drop timeline), review DR-48 to DR-50; pad list, board timing sheet and hand-off tables generated from run 23 |
-| RTL, 12 units and the tile, `N_ECU` = 6 | frozen sources at `1b2cbec`, changed by the two patches in `eco/` |
-| Testbench and reference model, 12 runs | all pass on the patched sources (16 of 16 items, run 23); the new tests of release 1.4 fail on release 1.3's RTL |
-| Tile | SIGNOFF PASS with `--release` (run 23), read data held to 0.064 pF |
-| Chip | SIGNOFF PASS with `--release` (run 23); own measurements all pass |
-| CI (`.ci/run` in a clean clone, empty HOME) | 28 passed, 0 failed in 9 min 16 s at commit `45f6ca4` and in 9 min 17 s at `8047fc7`; later commits change documents only |
+| Specification, interface specification, pad list, board timing sheet, integration notes, hand-off guide, review record | written (`doc/`); the late-cell rule in the interface specification (Drop timeline), review DR-49 and DR-51; pad list, board timing sheet and hand-off tables generated from run 25 |
+| RTL, 12 units and the tile, `N_ECU` = 6 | frozen sources at `1b2cbec`, changed by the three patches in `eco/` |
+| Testbench and reference model, 12 runs | all pass on the patched sources (16 of 16 items, run 25); the new tests of release 1.5 fail on release 1.4's RTL |
+| Tile | SIGNOFF PASS with `--release` (run 25) |
+| Chip | SIGNOFF PASS with `--release` (run 25); own measurements all pass |
+| CI (`.ci/run` in a clean clone, empty HOME) | 28 passed, 0 failed in 9 min 16 s at commit `45f6ca4` (release 1.4); the trial for release 1.5 follows below |
+
+## Release 1.5
+
+What changed against release 1.4 (run 23) in run 25
+(`runs/r25_release15.rst`):
+
+| Figure | Release 1.4 (run 23) | Release 1.5 (run 25) |
+| --- | --- | --- |
+| Sort filed beside a late cell of another class (issue case A) | status 0, drop charged | status 1, drop uncharged |
+| Setup, func, slow | +0.416 ns | +0.445 ns |
+| Hold, worst | +0.033 ns (func, fast) | +0.034 ns (func, slow, an event input) |
+| Chip cells, buffers and ties aside | 16,759 | 16,832 |
+| Cell area | 531,175 um2 | 533,490 um2 |
+| Power (workload, typical) | 68.56 mW | 68.54 mW |
+| Flops' clock skew at slow, func / shift (own, flat) | 0.575 / 0.575 ns | 0.511 / 0.529 ns |
+| Insertion delay, flops (own, flat) | at most 2.809 ns | at most 2.783 ns |
+| Hold cell area (own) | 0.71% (232 cells) | 1.28% (419 cells) |
+| Event inputs' hold slack at slow (board timing sheet) | 0.112 ns | 0.034 ns |
+| Scan chains | 1,915, 1,915, 1,915, 1,916 | 1,915, 1,915, 1,915, 1,916 |
+
+Run 24, the trial build of the repaired RTL, routed and signed off but
+missed the own clock report (0.857 ns of skew against 0.6 ns), since the
+tree stage balances by the placement estimate. Each ECO round now measures
+the flops on the extracted parasitics and moves the clock gates and tree
+buffers whose flops lie outside a 0.52 ns window (GSC specification,
+Clocks, resets and modes; review DR-51). The hold cells grew with those
+moves. The event inputs' hold at slow came to 0.034 ns, the least margin of
+the release.
+
+Release note. Fixed: a late event leaves its cell in its own slot where
+that slot's drop has not been read (interface specification, Drop
+timeline). The slot's phase range takes in the late event's phase in every
+case, and an empty slot takes a late cell of the event's key, which later
+filings test as a sort of that key and which is never charged. In the
+issue's case A the sort filed in the next drop is now reported with status
+1 and its drop passes uncharged. Known open items: three mutants survive
+the bench, within the bars, and a review draw with another seed found more
+(`runs/r25_release15.rst`). The review rows are DR-49 and DR-51.
 
 ## Release 1.4
 
-What changed against the release 1.3 chip (run 21, the ECO chip) in run 23
-(`runs/r23_release14.rst`):
-
-| Figure | Release 1.3, ECO chip (run 21) | Release 1.4 (run 23) |
-| --- | --- | --- |
-| Event 33 cycles behind an eight-word segment write | 135.7 cycles, `RATE_ERRORS` counted | 112 cycles, no error |
-| Drop of a sort with a late event of another class in it | charged | aborted, abort record sent |
-| Tile read-data capacitance limit at sign-off | 0.3 pF (listed exception) | 0.064 pF, worst 14.03 fF |
-| Setup, func, slow | +0.154 ns | +0.416 ns |
-| Hold, func, fast | +0.019 ns | +0.033 ns |
-| Chip cells, buffers and ties aside | 16,489 at synthesis | 16,759 |
-| Cell area | 496,516 um2 | 531,175 um2 |
-| Power (workload, typical) | 67.92 mW | 68.56 mW |
-| Flops' clock skew at slow, func / shift (own, flat) | 0.501 / 0.525 ns | 0.575 / 0.575 ns |
-| Insertion delay, flops (own, flat) | at most 2.786 ns | at most 2.809 ns |
-| Hold cell area (own) | 0.60% (184 cells) | 0.71% (232 cells) |
-| Scan chains | 1,829, 1,830, 1,833, 1,828 | 1,915, 1,915, 1,915, 1,916 |
-
-The cell area grew by the segment queue's flops and their logic (the scan
-chains hold 341 flops more). The flops' skew, 0.575 ns against 0.6 ns,
-has the least margin of the own measurements.
-
-Release note. Fixed: a write of segment words executes in up to 17 cycles
-after its last word and no longer holds the parser behind earlier events;
-up to eight segment words wait for their place in the event order
-(interface specification, Input rate). In the case of a write between two
-events 33 cycles apart, the second event's record now comes 112 cycles
-after its last word (135.7 before) with no `RATE_ERRORS` count; the five
-cycles over an undisturbed event are the write's own execution. Fixed: a
-late event aborts the sorts that its filing would abort in slots whose drop
-has not been read (interface specification, Drop timeline), so such a drop
-is no longer charged with a cell of another class in it. The tile's
-sign-off now holds the bank read data to 0.064 pF (worst routed load 14 fF).
-Known open items: three mutants survive the bench, within the bars
-(`runs/r23_release14.rst`). The review rows are DR-48 to DR-50.
+Release 1.4, superseded by release 1.5, repaired segment writes, late
+events in slots whose drop had not been read, and the tile's read-data
+capacitance limit in one layout run, signed off on run 23 at commit
+`45f6ca4` (`runs/r23_release14.rst`; records at `8047fc7`). In the case of
+a write between two events 33 cycles apart, the second event's record comes
+112 cycles after its last word (135.7 before), with no `RATE_ERRORS` count.
 
 ## Release 1.3
 
@@ -126,57 +135,58 @@ superseded.
 
 ## Targets and measured figures
 
-Figures come from run 23 (one `make signoff THREADS=8 RECORD=1` in a clean
-clone of commit `45f6ca4`; tile and chip signed off with `signoff`). Timing
+Figures come from run 25 (one `make signoff THREADS=8 RECORD=1` in a clean
+clone of commit `9b64819`; tile and chip signed off with `signoff`). Timing
 is sign-off's, from extracted parasitics, with 5% OCV and 0.3 ns setup
 uncertainty, unless marked as the flat own measurement.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Event interval | 32 cycles | 32, purity and single-cell mode | 23, bench `workload`, `+test=single_cell` |
-| Latency, last word to record | 136 cycles | 128, both modes; 112 behind an eight-word segment write (`+test=config`) | 23, same runs |
-| Events dropped in the workload | 0 | 0 | 23 |
-| Cells, all levels | about 31,000 | 34,753 (chip 16,759, buffers and ties aside) | 23 |
-| SRAM macros | 11 in the plan | 9: the plan's 11 assume 8 tiles; the cell count set `N_ECU` to 6, so 6 tile SRAMs and 3 chip SRAMs | 23 |
-| Chip setup, slow (sign-off) | 0 | +0.416 ns func; +4.492 ns shift (output) | 23 |
-| Chip hold, all corners and modes (sign-off) | 0 | func +0.033 ns fast, +0.112 ns slow; shift +0.033 ns fast, +0.135 ns slow | 23 |
-| Tile setup and hold (sign-off) | 0 | +0.386 ns, +0.078 ns | 23 |
-| Tile read data, capacitance (sign-off) | 0.064 pF (Liberty) | 14.03 fF at worst | 23 |
-| Flat timing across both levels (own) | 0 | 42 of 42 items pass in each mode and corner | 23 |
-| Forwarded outputs | 3.5 ns setup, 1.0 ns hold at the board | pass at every corner (board timing sheet; 5.037 ns setup and 2.380 ns hold offered at slow on the result bus) | 23 |
-| Port skew, shift (sign-off) | 1.2 ns | 0.297 ns slow | 23 |
-| Insertion delay, flops (own, flat) | 3.5 ns | func 2.234 to 2.809 ns slow, 0.960 to 1.240 ns fast; shift the same | 23 |
-| Insertion delay, SRAM clock pins | 3.5 ns | 2.395 to 2.762 ns slow, 1.057 to 1.226 ns fast | 23 |
-| Skew, flops, func | 0.6 ns | 0.575 ns slow, 0.280 ns fast | 23 |
-| Skew, flops, shift | 0.6 ns | 0.575 ns slow, 0.280 ns fast | 23 |
-| Skew, SRAM clock pins | 0.6 ns | 0.366 ns slow, 0.169 ns fast | 23 |
-| Electrical (sign-off: slew, capacitance, fanout) | Liberty and SDC | 19 of 19 items pass at each level | 23 |
-| Antenna (sign-off), tile inputs included | 0 nets | 0 nets | 23 |
-| Static IR drop, tile plus chip at its pins (own) | 3% | tiles 0.486% at worst (VSS); chip's own worst 0.627% (VSS, 7.53 mV), as sign-off reads it | 23 |
-| DC current density (own) | DCCURRENTDENSITY | 44 of 44 layers and nets within their limits | 23 |
-| Hold cell area (own, from each stage's record) | 8% of cell area | chip 0.71% (232 cells), tile 3.33% (152) | 23 |
-| Die sizing (own utilization check) | 53% of the freeze figure or the pad ring, die fixed at freeze | die 2,427 um square; freeze figure 53.21% of the core (53% binds); routed chip 62.3% with the tiles by outline, 54.8% by contents (figures without a verdict) | 23 |
-| Pinout and pad list against the interface specification (own) | 80 pins | 222 items pass | 23 |
-| Scan chains | 4, within 5% | 1,915, 1,915, 1,915, 1,916 | 23 |
-| Scan flush (own) | every chain | tile 572 of 572; chip 4 of 4 chains | 23 |
-| Router DRC markers, sign-off DRC | 0 | tile 0, chip 0 | 23 |
-| Die and wires on TopMetal1 and TopMetal2 (sign-off goals) | 2,427 um square, 0 um | 5,890,329 um2, 0 um, 0 um | 23 |
-| Global-route overflow | 0 | 0 | 23 |
-| Power (workload, typical) | | 68.6 mW (pads 28.5 mW, SRAMs and tiles 25.3 mW) | 23 |
+| Event interval | 32 cycles | 32, purity and single-cell mode | 25, bench `workload`, `+test=single_cell` |
+| Latency, last word to record | 136 cycles | 128, both modes; 112 behind an eight-word segment write (`+test=config`) | 25, same runs |
+| Events dropped in the workload | 0 | 0 | 25 |
+| Cells, all levels | about 31,000 | 34,826 (chip 16,832, buffers and ties aside) | 25 |
+| SRAM macros | 11 in the plan | 9: the plan's 11 assume 8 tiles; the cell count set `N_ECU` to 6, so 6 tile SRAMs and 3 chip SRAMs | 25 |
+| Chip setup, slow (sign-off) | 0 | +0.445 ns func; +4.480 ns shift (output) | 25 |
+| Chip hold, all corners and modes (sign-off) | 0 | func +0.045 ns fast, +0.034 ns slow; shift +0.043 ns fast, +0.196 ns slow | 25 |
+| Tile setup and hold (sign-off) | 0 | +0.386 ns, +0.078 ns | 25 |
+| Tile read data, capacitance (sign-off) | 0.064 pF (Liberty) | 14.03 fF at worst | 25 |
+| Flat timing across both levels (own) | 0 | 42 of 42 items pass in each mode and corner | 25 |
+| Forwarded outputs | 3.5 ns setup, 1.0 ns hold at the board | pass at every corner (board timing sheet; 5.378 ns setup and 2.150 ns hold offered at slow on the result bus) | 25 |
+| Port skew, shift (sign-off) | 1.2 ns | 0.313 ns slow | 25 |
+| Insertion delay, flops (own, flat) | 3.5 ns | func 2.254 to 2.765 ns slow, 0.942 to 1.198 ns fast; shift 2.254 to 2.783 ns slow, the same fast | 25 |
+| Insertion delay, SRAM clock pins | 3.5 ns | 2.449 to 2.730 ns slow, 1.034 to 1.170 ns fast | 25 |
+| Skew, flops, func | 0.6 ns | 0.511 ns slow, 0.256 ns fast | 25 |
+| Skew, flops, shift | 0.6 ns | 0.529 ns slow, 0.256 ns fast | 25 |
+| Skew, SRAM clock pins | 0.6 ns | 0.281 ns slow, 0.136 ns fast | 25 |
+| Electrical (sign-off: slew, capacitance, fanout) | Liberty and SDC | 19 of 19 items pass at each level | 25 |
+| Antenna (sign-off), tile inputs included | 0 nets | 0 nets | 25 |
+| Static IR drop, tile plus chip at its pins (own) | 3% | tiles 0.485% at worst (VSS); chip's own worst 0.563% (VSS, 6.75 mV), as sign-off reads it | 25 |
+| DC current density (own) | DCCURRENTDENSITY | 44 of 44 layers and nets within their limits | 25 |
+| Hold cell area (own, from each stage's record) | 8% of cell area | chip 1.28% (419 cells), tile 3.33% (152) | 25 |
+| Die sizing (own utilization check) | 53% of the freeze figure or the pad ring, die fixed at freeze | die 2,427 um square; freeze figure 53.21% of the core (53% binds); routed chip 62.3% with the tiles by outline, 54.9% by contents (figures without a verdict) | 25 |
+| Pinout and pad list against the interface specification (own) | 80 pins | 222 items pass | 25 |
+| Scan chains | 4, within 5% | 1,915, 1,915, 1,915, 1,916 | 25 |
+| Scan flush (own) | every chain | tile 572 of 572; chip 4 of 4 chains | 25 |
+| Router DRC markers, sign-off DRC | 0 | tile 0, chip 0 | 25 |
+| Die and wires on TopMetal1 and TopMetal2 (sign-off goals) | 2,427 um square, 0 um | 5,890,329 um2, 0 um, 0 um | 25 |
+| Global-route overflow | 0 | 0 | 25 |
+| Power (workload, typical) | | 68.5 mW (pads 28.5 mW, SRAMs and tiles 25.3 mW) | 25 |
 
-`make signoff` took, in run 23, 273 s for the tile from synthesis to its
-views, 1,966 s for the chip, 184 s for the tile's sign-off, 1,602 s for the
-chip's sign-off and 241 s for the measurements, at 8 threads: 71 min in
-all. `signoff run --release` then took 5 min 28 s for the tile (`-j 4`,
-beside the measurements) and 15 min 38 s for the chip (`-j 8`).
+`make signoff` took, in run 25, 311 s for the tile from synthesis to its
+views, 2,554 s for the chip, 196 s for the tile's sign-off, 1,421 s for the
+chip's sign-off and 193 s for the measurements, at 8 threads: 78 min in
+all. `signoff run --release` then took 4 min 22 s for the tile (`-j 4`)
+and 13 min 14 s for the chip (`-j 8`), beside each other.
 
 ## RTL freeze and die
 
 `rtl/`, `model/` and `tb/` hold the sources frozen at release 1.2 (commit
 `1b2cbec` for the RTL). Every later change is a patch in `eco/`, applied in
 order by `make src` to a copy under `build/src`, from which the chip is
-built, simulated and signed off: `eco/single_cell_mode.patch` (release 1.3)
-and `eco/release14_repairs.patch` (release 1.4). The tile's RTL has not
+built, simulated and signed off: `eco/single_cell_mode.patch` (release 1.3),
+`eco/release14_repairs.patch` (release 1.4) and
+`eco/release15_late_cell.patch` (release 1.5). The tile's RTL has not
 changed and is read in place.
 
 The die is fixed at 2,427 um square (5.89 mm2) with a core of 1,751.5 x
@@ -232,7 +242,7 @@ change that moves their figures; commit `runs/signoff.csv` afterwards.
 | `make pad-list board-timing` | the generated tables of the pad list and the board timing sheet |
 | `make picture` | the layout picture above |
 
-The ECO stages of release 1.3 (`flow/gsc/eco1.mk`, `flow/gsc/eco_*.tcl`,
+The ECO stages of release 1.3 (`flow/gsc/eco1.mk`, `flow/gsc/eco_{function,generic,place,timing}.tcl`,
 `flow/gsc/eco_cones.py`, `scripts/eco_frozen.py`) and their configuration
 `signoff/gsc_eco1.toml` stay in the tree, outside the build and CI. They run
 at commit `02235a0` (`make stream-gsc-eco1` there).
