@@ -41,7 +41,7 @@ of `9b64819`.
 | Testbench and reference model, 12 runs | all pass on the patched sources (16 of 16 items, run 25); the new tests of release 1.5 fail on release 1.4's RTL |
 | Tile | SIGNOFF PASS with `--release` (run 25) |
 | Chip | SIGNOFF PASS with `--release` (run 25); own measurements all pass |
-| CI (`.ci/run` in a clean clone, empty HOME) | 28 passed, 0 failed in 9 min 16 s at commit `45f6ca4` (release 1.4); the trial for release 1.5 follows below |
+| CI (`.ci/run` in a clean clone, empty HOME) | 28 passed, 0 failed in 6 min 39 s at commit `be54607`; later commits change documents only |
 
 ## Release 1.5
 
@@ -216,8 +216,8 @@ refuse, the utilization check of the placed chip, `signoff run --early` on
 the placed tile and the synthesized chip, the floorplan check of the placed
 chip with its bad case, and the pinout and pad list of the placed chip, and
 ends with a count of passed and failed tests. CI runs it through `.ci/run`.
-A trial of `.ci/run` in a clean clone of commit `45f6ca4`, with an empty
-HOME, gave 28 passed and 0 failed in 9 minutes 16 seconds.
+A trial of `.ci/run` in a clean clone of commit `be54607`, with an empty
+HOME, gave 28 passed and 0 failed in 6 minutes 39 seconds.
 
 `make signoff` rebuilds the tile and the chip from the sources to GDS, runs
 `signoff run` on each, and runs the own measurements on the chip; it writes
