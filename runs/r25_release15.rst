@@ -259,3 +259,6 @@ What failed or went unchecked
 - The lock check is not applicable in the clone, which has no locked copy
   beside it; ``signoff lock`` in the working checkout passed 36 of 36
   locked files.
+- The tree walk of ``eco_clock::trees`` repeats that of
+  ``clock_balance::run`` in the tree stage. Sharing it would change the
+  tree stage's inputs after run 25, so it was left for the next layout run.
