@@ -50,7 +50,7 @@ What changed against release 1.4 (run 23) in run 25
 
 | Figure | Release 1.4 (run 23) | Release 1.5 (run 25) |
 | --- | --- | --- |
-| Sort filed beside a late cell of another class (issue case A) | status 0, drop charged | status 1, drop uncharged |
+| Sort filed in the drop after a late cell of another class, inside the phase window | status 0, drop charged | status 1, drop uncharged |
 | Setup, func, slow | +0.416 ns | +0.445 ns |
 | Hold, worst | +0.033 ns (func, fast) | +0.034 ns (func, slow, an event input) |
 | Chip cells, buffers and ties aside | 16,759 | 16,832 |
@@ -75,9 +75,9 @@ Release note. Fixed: a late event leaves its cell in its own slot where
 that slot's drop has not been read (interface specification, Drop
 timeline). The slot's phase range takes in the late event's phase in every
 case, and an empty slot takes a late cell of the event's key, which later
-filings test as a sort of that key and which is never charged. In the
-issue's case A the sort filed in the next drop is now reported with status
-1 and its drop passes uncharged. Known open items: three mutants survive
+filings test as a sort of that key and which is never charged. A sort
+filed in the next drop within the phase window of a late cell of another
+class is now reported with status 1, and its drop passes uncharged. Known open items: three mutants survive
 the bench, within the bars, and a review draw with another seed found more
 (`runs/r25_release15.rst`). The review rows are DR-49 and DR-51.
 
